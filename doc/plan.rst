@@ -297,18 +297,18 @@ Floorplan
      - Outline (um)
      - Contents
    * - ``sge_slice``
-     - 131.4 x 66.7 (2:1)
+     - 122.0 x 58.3 (2.1:1)
      - Eight banks in one row along the north edge, in mirrored pairs
        whose pin edges face a shared steering channel. The line input, the
        gather and unskew, the output register and the pass-through register
        sit in the south half, next to the south pins.
    * - ``sge_top``
-     - 691.3 x 109.9
+     - 656.0 x 101.5
      - The west block (150.3 um wide, the full height) with the descriptor
        queue in its north-west corner and the two tag tables on its south
        edge, east end. The four slices stand in one row flush with the north
-       edge at a pitch of 136.5 um, so the plain channels between them are
-       5.1 um. The spine band (43.2 um) runs under the slices, and each
+       edge at a pitch of 127.9 um, so the plain channels between them are
+       5.8 um. The spine band (43.2 um) runs under the slices, and each
        spine lane is fenced in the upper half of the band under its slice.
 
 * Slice pins: ``pt_in`` on the north edge, every other pin on the south edge.
@@ -323,12 +323,19 @@ Floorplan
 Budgets
 -------
 
-The slice's width is set by its bank row: eight banks of 8.36 um and four
-steering channels. Its height follows from the 2:1 aspect. The cells of the
-first synthesis (11,936 cells, 1,332 um2) and the banks (2,247 um2) then
-fill 42% of the core at placement, before the tree and the hold buffers at
-the bank pins. The specification's 53% would need a narrower bank row, so
-the figure is carried as an open item with the routed value.
+The slice outline is sized from the routed area. The first route of a
+131.4 x 66.7 um slice held 1,533 um2 of cells (the tree, the hold buffers
+at the bank pins and the scan flops included) beside 2,247 um2 of banks, so
+3,780 um2 in all, which filled only 44% of its core. At the specification's
+53% the core needs about 7,100 um2, which at about 2:1 gives 122.0 x 58.3 um.
+The width is then the bank row, eight banks of 8.36 um in four pairs at a
+pitch of 30.5 um, which leaves a steering channel of 10.8 um inside each pair
+and 3 um between pairs. The height is the bank row (33.6 um) over a south
+half of 23.8 um. Both are multiples of the cell site (0.054 x 0.27 um).
+
+At the top the slice pitch is 127.872 um, the nearest multiple of 1.728 um
+above the slice width plus 5 um, so each slice keeps its rows and tracks on
+the top's grid and the channels between slices are 5.8 um.
 
 The spine band carries, under ``u_slice0``, the fill lanes of the three
 slices east of it (3 x 140 nets), the returned quarters (3 x 129), the read

@@ -14,8 +14,8 @@ export MACRO_FAST_LIBS = $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # The core is inset by a site and a row, so that the rails end inside the
 # die and only the M6 straps become supply pins.
-export DIE_AREA = 0 0 131.436 66.690
-export CORE_AREA = 0.216 0.270 131.220 66.420
+export DIE_AREA = 0 0 122.040 58.320
+export CORE_AREA = 0.216 0.270 121.824 58.050
 export FOOTPRINT_TCL = $(SGE_ROOT)/flow/sge_slice/floorplan.tcl
 export PDN_TCL = $(SGE_ROOT)/flow/sge_slice/pdn.tcl
 export POST_FLOORPLAN_TCL = $(SGE_ROOT)/flow/scan/insert.tcl

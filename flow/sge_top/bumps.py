@@ -14,10 +14,10 @@ import sys
 # Columns follow the M9 strap groups of the core grid (pdn.tcl), starting
 # with VSS; rows are centred on the die.
 CORE_X = 0.216
-DIE_HEIGHT = 109.890
+DIE_HEIGHT = 101.520
 FIRST_COLUMN = 20.0
 PITCH = 50.0
-COLUMNS = 14
+COLUMNS = 13
 ROWS = 2
 
 # LANDING PAD

@@ -18,15 +18,15 @@ export MACRO_FAST_LIBS = $(SGE_BUILD)/lib/fakeregfile_128x64.lib $(SGE_BUILD)/li
 export SYNTH_BLACKBOXES = sge_slice
 
 # FLOORPLAN
-# West block 150.3 um wide, then four slices at a pitch of 136.5 um (plain
-# channels of 5.08 um), flush with the north edge over a 43.2 um spine band.
+# West block 150.3 um wide, then four slices at a pitch of 127.9 um (plain
+# channels of 5.83 um), flush with the north edge over a 43.2 um spine band.
 # The core is inset by a site and a row, so that the rails end inside the die.
 export SGE_WEST_WIDTH = 150.336
-export SGE_SLICE_PITCH = 136.512
-export DIE_AREA = 0 0 691.308 109.890
-export CORE_AREA = 0.216 0.270 691.092 109.620
+export SGE_SLICE_PITCH = 127.872
+export DIE_AREA = 0 0 655.992 101.520
+export CORE_AREA = 0.216 0.270 655.776 101.250
 # Rows are cut 2.7 um from every macro, so that no row is left in the
-# 5.08 um channels between the slices.
+# 5.83 um channels between the slices.
 export MACRO_ROWS_HALO_X = 2.7
 export FOOTPRINT_TCL = $(SGE_ROOT)/flow/sge_top/floorplan.tcl
 export PDN_TCL = $(SGE_ROOT)/flow/sge_top/pdn.tcl

@@ -26,9 +26,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 # The deck allows M9 no wider than 2 um, so each bump column lands on six
 # 1.6 um straps at a pitch of 3.3 um, 18.1 um across and centred under the
 # column. pdngen drops straps that another stripe command puts this close,
-# so each group is one command.
+# so each group is one command. Columns stop 20 um short of the east edge.
+set block [ord::get_db_block]
+set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
 foreach {net first} {VSS 20.0 VDD 70.0} {
-  for {set column $first} {$column < 690.0} {set column [expr {$column + 100.0}]} {
+  for {set column $first} {$column < $die_width - 20.0} {set column [expr {$column + 100.0}]} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 3.3 -number_of_straps 6 -nets $net \
       -offset [expr {$column - 2.5 * 3.3}]
   }
