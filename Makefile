@@ -75,13 +75,13 @@ $(BUILD)/$(1)/flow.sdc: constraints/$(1)/$(1).sdc
 	printf 'set sdc_mode flow\nsource %s\n' $(ROOT)/$$< > $$@
 
 $(eval $(call stage_rule,$(1),synth,,$(RTL_$(1)) $(COMMON_INPUTS) flow/$(1)/config.mk \
-  constraints/$(1)/$(1).sdc flow/common/units.tcl $(MACRO_LIBS) $(VIEWS_$(1)),\
+  constraints/$(1)/$(1).sdc flow/common/units.tcl $(MACRO_LIBS) $(LAYOUT_VIEWS_$(1)),\
   do-yosys-canonicalize do-yosys do-1_synth,$(call results,$(1))/1_synth.odb,\
   $(call orfs_script,$(1),flow/common/units.tcl)))
 $(eval $(call stage_rule,$(1),floorplan,synth,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
   flow/common/pins.tcl flow/scan/insert.tcl $(if $(filter sge_top,$(1)),flow/common/supply_pins.tcl),\
   do-floorplan,$(call results,$(1))/2_floorplan.odb))
-$(eval $(call stage_rule,$(1),place,floorplan,$(wildcard flow/$(1)/place.tcl flow/$(1)/fences.tcl) flow/scan/stitch.tcl \
+$(eval $(call stage_rule,$(1),place,floorplan,$(TIMING_VIEWS_$(1)) $(wildcard flow/$(1)/place.tcl flow/$(1)/fences.tcl) flow/scan/stitch.tcl \
   flow/common/report.tcl flow/common/supplies.tcl flow/common/place_repair.tcl,\
   do-place,$(call results,$(1))/3_place.odb,\
   $(call orfs_script,$(1),flow/common/report.tcl)))
@@ -118,9 +118,11 @@ sge_slice-abstract: sge_slice-$(SLICE_ABSTRACT_STAGE)
 	    SGE_CORNER=$$corner SGE_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) \
 	    $(call orfs_script,sge_slice,flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done'
 
-# The top reads the slice as a macro.
+# The top reads the slice as a macro. Synthesis and the floorplan need only
+# its outline and pins, so new timing views rerun the top from placement.
 PREREQ_sge_top := sge_slice-abstract
-VIEWS_sge_top := $(SLICE_VIEWS)
+LAYOUT_VIEWS_sge_top := $(filter %.lef,$(SLICE_VIEWS))
+TIMING_VIEWS_sge_top := $(filter %.lib,$(SLICE_VIEWS))
 
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))

@@ -5,8 +5,9 @@ set_wire_rc -clock -layer M5
 
 # BUILDER SETTINGS
 # ORFS reads CTS_ARGS after this hook. BUFx12 alone gave less insertion
-# than the builder's own pick of BUFx24.
-set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L"
+# than the builder's own pick of BUFx24. Leaves span at most 20 um, as in
+# the slice, to hold the clock slew at the registers.
+set ::env(CTS_ARGS) "-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 24 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L"
 
 # MACRO CLOCK PINS
 # The builder puts macros and clock gates on one tree and delays the
