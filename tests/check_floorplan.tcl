@@ -47,12 +47,15 @@ if {$level eq "sge_slice"} {
 set exclude [expr {[info exists ::env(SGE_SCAN_EXCLUDE)] ? $::env(SGE_SCAN_EXCLUDE) : {}}]
 
 # OUTLINE AND UTILIZATION
+# Filler and decap cells are left out, so the figure is the same on a
+# placed and on a final database.
 set width [um [$core dx]]
 set height [um [$core dy]]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {

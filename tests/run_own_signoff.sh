@@ -44,9 +44,9 @@ step latency '' bash tests/run_latency.sh
 step xprop '' bash tests/run_xprop.sh
 
 # FLOORPLAN
-# The floorplan check counts every instance into the utilization, fillers
-# too, so it is run on the placed databases.
-step floorplan_slice '' make --no-print-directory check-floorplan-sge_slice
+# The slice is judged on its final database, the top on its placed one.
+step floorplan_slice '' env SGE_CHECK_DB=$root/build/flow/sge_slice/results/asap7/sge_slice/base/6_final.odb \
+  make --no-print-directory check-floorplan-sge_slice
 step floorplan_top '' make --no-print-directory check-floorplan-sge_top
 
 echo
