@@ -165,7 +165,8 @@ Findings
        and 2.1% in the top.
      - IR run of the top on the floorplan grid before the slice's M6 straps
        are fixed, then the IR run of both levels
-     - open: the slice misses its 0.3% share (see the run records); the top IR run is not finished
+     - open: the slice meets its 0.3% share (0.28% on the third route); the top IR run
+       has not been made, since the top is not routed
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes
@@ -188,7 +189,8 @@ Findings
        resets and modes).
      - Synthesis cell count per unit, placement of the slice (utilization
        after hold repair)
-     - counted: 2,258 hold buffers after the slice tree
+     - counted: 1,950 hold buffers after the slice tree, 42 more at global route
+       and in the ECO (third route); the routed slice fills 54.9% of its core
    * - R2.1
      - A transposed tile with fewer rows than a row group fills only part of
        each output line, so the drain reads stale staging for the rows that

@@ -130,3 +130,23 @@ overflow is that of global routing.
      -
      -
      - top_clock_tree
+   * - 12
+     - sge_slice
+     - final after a rerouting ECO, full sign-off
+     - -74.2
+     - -82.7
+     - -32.8
+     - 0
+     - 0
+     - 1,548
+     - slice_third_route
+   * - 13
+     - sge_top
+     - clock tree, hold repair stopped (RSZ-0060)
+     - -120.8
+     - -145.0
+     - -94.9
+     -
+     -
+     - 7,993 (placed)
+     - top_second_clock_tree

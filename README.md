@@ -11,13 +11,14 @@ spine and the three top SRAMs.
 
 ![The routed sge_slice: eight banks along the north edge, steering and readout below](doc/images/sge_slice.png)
 
-The routed `sge_slice` (131.4 x 66.7 um), first route.
+The routed `sge_slice` (122.0 x 58.3 um), third route.
 
 ## Targets and results
 
 The bench, coverage, mutant and gate-simulation figures come from commit
-`483cea4`, the layout figures from the build of commit `c06302a`, each by the
-run named in its row. The run records are in `runs/`.
+`483cea4`, the slice's layout figures from its full sign-off run on the build
+of commit `1e34663` (run 12), and the top's from run 13 on the same commit.
+The run records are in `runs/`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -29,19 +30,20 @@ run named in its row. The run records are in `runs/`.
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
 | Coverage, lines and branches, at least 90% | 100% and 100%, both levels | `signoff --only coverage,mutants` |
 | Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same |
-| Gate simulation from four start states | 24 of 24 runs pass (slice level) | `signoff --only gatesim` |
-| Slice setup at SS, 1.0 GHz | +23.1 ps, with 64 open nets unextracted (first route: -44.8 ps) | slice sign-off, second route |
-| Slice hold at FF | -7.8 ps on 2 endpoints | same |
-| Slice static drop, 0.3% a rail | 0.26% (first route: 1.26%) | same |
-| Slice DRC and LVS | DRC clean; 64 open nets in LVS and routing (first route: clean) | same |
-| Slice aspect about 2:1, utilization 53% | 1.98:1, 44.4% | slice sign-off, second route |
-| Channels between slices, at most 12 um | 5.1 um | top floorplan |
-| Top setup at SS, 1.0 GHz | +5.4 ps placed (ideal clocks), not routed | `runs/top_first_placement.rst` |
+| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 12 |
+| Slice setup at SS, 1.0 GHz | -74.2 ps on 4 endpoints | slice sign-off, run 12 |
+| Slice hold at FF | -32.8 ps on 32 scan inputs | same |
+| Slice clock-pin slew at TT, at most 60 ps | 28.2 ps | same |
+| Slice static drop, 0.3% a rail | 0.28% (VDD), 0.26% (VSS) | same |
+| Slice DRC, LVS, routing | clean | same |
+| Slice aspect about 2:1, utilization 53% | 2.10:1, 54.9% | `tests/check_floorplan.tcl` on run 12 |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 13 |
+| Top setup at SS, 1.0 GHz | +1.8 ps placed (ideal clocks); clock tree not finished | `runs/top_second_clock_tree.rst` |
 | SLVT share, at most 35% of cells | 0% at placement, both levels | flow reports |
 | Top static drop, 2.1% a rail | not measured | |
 
-The slice's second route passed 22 of the sign-off checks; `runs/slice_second_route.rst`
-lists the five that failed. Its figures are in `runs/signoff.csv`.
+The slice's run 12 passed 21 of the sign-off checks; `runs/slice_third_route.rst`
+lists the rest. Its figures are in `runs/signoff.csv`.
 
 ## Status
 
@@ -54,22 +56,25 @@ Closed:
 - RTL of both levels at full size, all 35 macros. The twelve bench runs pass at
   both levels with every throughput goal met, with 100% line and branch
   coverage and the mutant bars met.
-- Constraints by mode and the flow to placement at both levels at 1.0 GHz; the
-  slice is routed to GDS with clean DRC, LVS and routing.
+- Constraints by mode and the flow to placement at both levels at 1.0 GHz.
+- The slice at 53% utilization, routed to GDS through an ECO stage, with
+  clean DRC, LVS and routing, its drop within 0.3% and its clock slew within
+  60 ps.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slice: 64 open nets after the second route (routing, LVS, parasitics),
-  hold -7.8 ps at FF on two endpoints and clock-pin slew of 71.5 ps at typical
-  on two pins. The ECO stage meant for the last misses crashes OpenROAD on the
-  routed database and is skipped with `ECO=0`.
-- Slice utilization is 44.4% against 53%.
-- Top: the clock tree is built, but hold on scan shift paths misses by up to
-  181 ps and setup repair left 429 endpoints. The top is not routed, so its
-  IR, DRC, LVS and full sign-off have not run.
-- Flat timing across the levels has run only on the top's clock-tree
-  database with estimated parasitics, and fails there. The scan shift through
-  every chain passes on both levels (2 slice chains of 468 and 469 flops, 8
-  top chains of about 1,990), and SLVT is 0% of the engine's 116,627 cells.
+- Slice timing after the ECO stage, which routes every net again and so
+  loses its own repair: setup -74.2 ps, hold -32.8 ps, data slew 571 ps on
+  99 pins, port skew 59.3 ps against 50.
+- Top: placed with setup met, but the clock tree stops in hold repair
+  (10,777 buffers, -94.9 ps), with setup -120.8 ps on clock-gate enables. The
+  top is not routed, so its IR, DRC, LVS and full sign-off have not run.
+- Flat timing across the levels has run only on an earlier top clock-tree
+  database with estimated parasitics, and fails there.
+
+The scan shift through both chains of run 12's final slice netlist passes
+(`tests/run_scan_shift.sh`, 468 and 469 flops); the top's eight chains
+passed on an earlier build and have not been shifted on run 13, which has no
+final netlist.
 
 ## Use
 
