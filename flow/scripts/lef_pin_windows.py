@@ -3,6 +3,7 @@ import re
 import sys
 
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+WIDTH = {"M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 
 
 def subtract(box, holes):
@@ -64,6 +65,14 @@ def main():
         words = line.split()
         if words[:1] == ["LAYER"]:
             layer = words[1]
+            # The router spaces a wire from a wide obstruction by the wide
+            # metal rule (0.072 um on M5), which closes every window and
+            # leaves each connected pin without an access point (DRT-0073).
+            # The metal beside a window is the block's own signal wiring, so
+            # the obstruction is spaced as a wire of minimum width.
+            if layer in holes:
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}LAYER {layer} DESIGNRULEWIDTH {WIDTH[layer]:.3f} ;"
             lines.append(line)
         elif words[:1] == ["RECT"] and layer in holes:
             box = tuple(map(float, words[1:5]))
