@@ -67,14 +67,23 @@ proc mean_arrival {pins} {
 # The tree builder takes a clock gate's clock pin as a sink and builds the
 # gated tree below it on its own, so gated registers come out later than
 # the free ones by the gate and its tree. Each gate whose registers lag the
-# free mean by more than the allowance is moved to the net of the free tree
-# within max_distance um whose arrival leads the gate's pin by that lag,
-# through a copy of that net's buffer placed beside the gate. Hung on the
-# tree net itself, the gate sat at the far end of a large tree, and at
-# global route its clock came 110 ps later than at placement.
+# free mean by more than the allowance is moved to a net of the free tree
+# within max_distance um that leads the gate's pin, through a copy of that
+# net's buffer placed beside the gate. Hung on the tree net itself, the gate
+# sat at the far end of a large tree, and at global route its clock came
+# 110 ps later than at placement.
 # The gate's enable loses the same time, so the move is cut to what its
 # setup slack gives beyond 20 ps.
-proc balance_clock_gates {root_net max_distance allowance} {
+# The copy drives one gate and is much faster than the buffer that it
+# copies, so a move estimated from that buffer's arrival overshot by up to
+# 60 ps (bank 7 went from 27 ps late to 32 ps early, beyond the port skew
+# limit). Each move is therefore timed, the candidates are taken in order of
+# estimate, and a move that lands outside the allowance is undone.
+proc gated_lag {gate free_mean} {
+  return [expr {[mean_arrival [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]] - $free_mean}]
+}
+
+proc balance_clock_gates {root_net max_distance allowance {tries 8}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set_propagated_clock [all_clocks]
@@ -83,9 +92,10 @@ proc balance_clock_gates {root_net max_distance allowance} {
   set free_mean [mean_arrival $free_flops]
 
   set moved 0
+  set old_nets {}
   foreach gate $gates {
     set gate_name [$gate getName]
-    set lag [expr {[mean_arrival [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]] - $free_mean}]
+    set lag [gated_lag $gate $free_mean]
     if {$lag < $allowance} {
       continue
     }
@@ -95,50 +105,82 @@ proc balance_clock_gates {root_net max_distance allowance} {
       continue
     }
     set pin_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
-    set clock_net [[$gate findITerm CLK] getNet]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
     set target [expr {$pin_arrival - $advance}]
     lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    set best_cost 0
+
+    set candidates {}
     foreach buffer $tree_buffers {
       lassign [$buffer getLocation] x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
       set output [get_pins -quiet [$buffer getName]/Y]
-      if {$distance > $max_distance || $output eq "" || [[$buffer findITerm Y] getNet] eq $clock_net} {
+      if {$distance > $max_distance || $output eq "" || [[$buffer findITerm Y] getNet] eq $old_net} {
         continue
       }
       set arrival [get_property $output arrival_max_rise]
       if {$arrival eq "" || $arrival >= $pin_arrival} {
         continue
       }
-      set cost [expr {abs($arrival + 0.3 * $distance - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $buffer
-        set best_cost $cost
+      lappend candidates [list [expr {abs($arrival + 0.3 * $distance - $target)}] $buffer]
+    }
+
+    # TRIAL MOVES
+    # A move is kept when the registers end within the allowance of the free
+    # mean and the gate gives up no more than its enable allows. Otherwise
+    # the nearest to the free mean among the kept-worthy ones stays.
+    regsub -all {[^A-Za-z0-9]} $gate_name _ stem
+    set best ""
+    set best_lag $lag
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+      set buffer [lindex $candidate 1]
+      set feed [clock_buffer clkbuf_feed_$stem [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] \
+        [[$buffer findITerm A] getNet] [[$buffer getMaster] getName]]
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      estimate_parasitics -placement
+      set new_lag [gated_lag $gate $free_mean]
+      set fits [expr {$new_lag >= -$allowance && $lag - $new_lag <= $advance + $allowance}]
+      if {$fits && abs($new_lag) < abs($best_lag)} {
+        if {$best ne ""} {
+          remove_clock_buffer [lindex $best 0]
+        }
+        set best [list $feed $buffer]
+        set best_lag $new_lag
+      } else {
+        $clock_pin disconnect
+        remove_clock_buffer $feed
+        if {$best ne ""} {
+          $clock_pin connect [lindex $best 0]
+        } else {
+          $clock_pin connect $old_net
+        }
+      }
+      if {$best ne "" && abs($best_lag) <= $allowance} {
+        break
       }
     }
+
     if {$best eq ""} {
-      utl::info FLW 980 [format "%s: registers %.1f ps late, no earlier buffer within %.0f um" \
+      utl::info FLW 980 [format "%s: registers %.1f ps late, no trial within %.0f um kept" \
         $gate_name $lag $max_distance]
       continue
     }
-    utl::info FLW 980 [format "%s: registers %.1f ps late, enable slack %.1f ps, fed ahead of %s" \
-      $gate_name $lag $enable_slack [$best getName]]
-    regsub -all {[^A-Za-z0-9]} $gate_name _ stem
-    set feed [clock_buffer clkbuf_feed_$stem [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] \
-      [[$best findITerm A] getNet] [[$best getMaster] getName]]
-    set clock_pin [$gate findITerm CLK]
-    set old_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    remove_idle_clock_buffers $old_net
+    utl::info FLW 980 [format "%s: registers %.1f ps late, enable slack %.1f ps, fed ahead of %s, now %.1f ps" \
+      $gate_name $lag $enable_slack [[lindex $best 1] getName] $best_lag]
+    lappend old_nets $old_net
     incr moved
+  }
+
+  # The candidates stay in place until every gate is done.
+  foreach net $old_nets {
+    remove_idle_clock_buffers $net
   }
 
   estimate_parasitics -placement
   set lags {}
   foreach gate $gates {
-    lappend lags [expr {round([mean_arrival [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]] - $free_mean)}]
+    lappend lags [expr {round([gated_lag $gate $free_mean])}]
   }
   if {![llength $lags]} {
     return
@@ -146,6 +188,15 @@ proc balance_clock_gates {root_net max_distance allowance} {
   set lags [lsort -integer $lags]
   utl::info FLW 978 [format "%d of %d clock gates moved, gated registers now %d to %d ps from the free mean of %.1f ps" \
     $moved [llength $gates] [lindex $lags 0] [lindex $lags end] $free_mean]
+}
+
+proc remove_clock_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
 }
 
 # A tree buffer left without loads is removed, and so on up the tree.
