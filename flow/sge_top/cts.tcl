@@ -271,6 +271,14 @@ source $::env(SGE_BUILD)/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# Each pt_in port lies on the slice's own pin, far from any row, so a hold
+# buffer on it went to the spine band and its net crossed the slice twice
+# on M7, which the grid fills there (run 16: two or three buffers on each of
+# the 512 nets). The nets are kept as they are. At FF their hold is met by
+# 65 ps or more under the western slices and by about 10 ps under u_slice3
+# (placement estimate), which sign-off judges.
+set_dont_touch [get_nets pt_in*]
 repair_timing_helper -max_buffer_percent 40
 
 # SPINE FENCES

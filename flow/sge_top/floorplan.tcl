@@ -52,9 +52,12 @@ puts [format "spine band %.2f um, channels %.3f um" $spine_height $channel]
 # SRAMS
 # The descriptor queue sits in the north-west corner, mirrored so that its
 # pins face the command logic to its east. The two tag tables stand side by
-# side on the south edge at the east end of the west block, pins facing
-# west towards the completion pins. Origins are multiples of 2.16 um in y
-# to keep the M4 pins on tracks.
+# side at the east end of the west block, pins facing west towards the
+# completion pins, just above the spine band. On the south edge they walled
+# off the band's lower layers, and the 512 request data nets from the output
+# FIFO to their pins squeezed over them on M6, the worst overflow of run
+# 16's global route. Origins are multiples of 2.16 um in y to keep the
+# M4 pins on tracks.
 set queue [insts_of fakeram7_64x256]
 set tables [insts_of fakeregfile_128x64]
 if {[llength $queue] != 1 || [llength $tables] != 2} {
@@ -69,7 +72,7 @@ set table_x [expr {$west_width - 2 * ($table_width + 4.32) - 4.32}]
 foreach entry $tables {
   lassign $entry name inst
   set table_x [expr {round($table_x / 0.054) * 0.054}]
-  place_inst $inst $table_x 2.16 R0
+  place_inst $inst $table_x [expr {ceil(($spine_height + 2.16) / 2.16) * 2.16}] R0
   set table_x [expr {$table_x + $table_width + 4.32}]
 }
 
