@@ -88,8 +88,8 @@ $(eval $(call stage_rule,$(1),place,floorplan,$(TIMING_VIEWS_$(1)) $(wildcard fl
 $(eval $(call stage_rule,$(1),cts,place,flow/$(1)/cts.tcl $(wildcard flow/$(1)/cts_pre.tcl) flow/common/cts.mk \
   flow/common/gates.tcl,\
   do-cts,$(call results,$(1))/4_cts.odb))
-$(eval $(call stage_rule,$(1),route,cts,,\
-  do-route,$(call results,$(1))/5_route.odb))
+$(eval $(call stage_rule,$(1),route,cts,$(ROUTE_INPUTS_$(1)),\
+  do-route $(ROUTE_ARGS_$(1)),$(call results,$(1))/5_route.odb))
 # A level with an ECO script repairs its routed database before the final
 # stage, unless ECO=0. Extraction runs in a session of its own, since it drops the
 # router's patches.
@@ -126,6 +126,11 @@ PREREQ_sge_top := sge_slice-abstract
 LAYOUT_VIEWS_sge_top := $(filter %.lef,$(SLICE_VIEWS))
 TIMING_VIEWS_sge_top := $(filter %.lib,$(SLICE_VIEWS))
 GDS_VIEWS_sge_top := $(call results,sge_slice)/6_final.gds
+
+# The top's global routing has settings of its own, given to its route
+# stage alone.
+ROUTE_INPUTS_sge_top := flow/sge_top/global_route.tcl
+ROUTE_ARGS_sge_top := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/sge_top/global_route.tcl
 
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))

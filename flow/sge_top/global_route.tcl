@@ -1,0 +1,9 @@
+# ROUTING RESOURCES
+# With the platform's derating of 0.25 on every layer, global routing of run
+# 18 did not converge in three rounds of 30 iterations. Its overflow lay in
+# the lower half of the band under u_slice0 and u_slice1, where the request
+# and shared-memory data run east and west between the output FIFO and the
+# south pins, on M2, M4 and M6 only. At 0.10 the same database routed in one
+# round with no overflow and 24% of the resources in use. Detailed routing
+# works on the real tracks.
+set_global_routing_layer_adjustment M2-M7 0.10
