@@ -314,6 +314,14 @@ Test
   eight banks in parallel, and the top tests its three macros. The march starts
   at least two cycles after the select reaches the slices.
 * Scan shift and BIST both run in simulation on the final netlist.
+* The scan ports have a fifth of the period on each side in every mode. At
+  the top, the setup of ``scan_in`` is timed only in ``shift``: each chain
+  starts in a slice, up to 650 um from its port at the west end, which
+  cannot meet 1 ns, and with ``scan_en`` at 0 the scan inputs are
+  deselected. Sign-off's ``rtl`` and ``equiv`` checks match every register
+  of the final netlists to the RTL with ``scan_en`` at 0, where ``scan_in``
+  reaches no register, which proves the exception. Hold is timed in every
+  mode.
 
 Floorplan
 ---------
@@ -333,8 +341,9 @@ Floorplan
    * - ``sge_top``
      - 656.0 x 101.5
      - The west block (150.3 um wide, the full height) with the descriptor
-       queue in its north-west corner and the two tag tables on its south
-       edge, east end. The four slices stand in one row flush with the north
+       queue in its north-west corner and the two tag tables at its east
+       end, just above the spine band, so that the band's lower half is
+       open on every layer. The four slices stand in one row flush with the north
        edge at a pitch of 127.9 um, so the plain channels between them are
        5.8 um. The spine band (43.2 um) runs under the slices, and each
        spine lane is fenced in the upper half of the band under its slice.
@@ -372,6 +381,11 @@ about 860 nets in all. M4 and M6 give 36.5 horizontal tracks per um of
 height. With half of them left for the supply straps and the lanes' own
 wiring, the band needs about 47 um, and the 43.2 um chosen also borrows
 tracks from the slices' south halves, which carry no east-west traffic.
+The band's lower half also carries the output FIFO's data to the south pins,
+because the shared-memory pins continue east of the west block under
+``u_slice0``. With the platform's derating of global routing resources
+(0.25), run 18 did not converge there, so the top's global routing is
+derated by 0.10 and detailed routing works on the real tracks.
 
 The slice port budgets follow from the spine lanes. Every slice input except
 ``pt_in`` is launched by a lane register right below the slice, and every

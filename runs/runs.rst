@@ -170,3 +170,23 @@ overflow is that of global routing.
      -
      - 8,961 (tree built)
      - top_third_clock_tree
+   * - 16
+     - sge_top
+     - global route, stopped unconverged (first pass 136,701 overflows)
+     - -49.8
+     - -88.3
+     - +10.0
+     - 136,701
+     -
+     - 9,412 (tree built, with taps)
+     - top_first_global_route
+   * - 17
+     - sge_slice
+     - final after an ECO routed on guides, full sign-off
+     - +14.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,504
+     - slice_fifth_route
