@@ -93,7 +93,7 @@ $(eval $(call stage_rule,$(1),route,cts,$(ROUTE_INPUTS_$(1)),\
 # A level with an ECO script repairs its routed database before the final
 # stage, unless ECO=0. Extraction runs in a session of its own, since it drops the
 # router's patches.
-$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),$(eval $(call stage_rule,$(1),eco,route,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl flow/common/gates.tcl flow/common/port_skew.tcl,\
+$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),$(eval $(call stage_rule,$(1),eco,route,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl,\
   run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract,$(call results,$(1))/5_route.odb,\
   $(call orfs_script,$(1),flow/$(1)/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco)))
 $(eval $(call stage_rule,$(1),final,$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),eco,route),$(GDS_VIEWS_$(1)),\

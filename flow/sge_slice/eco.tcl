@@ -31,27 +31,6 @@ foreach corner $::env(CORNERS) {
 }
 report_slack "extracted, before the ECO"
 
-# PORT REGISTERS
-# Port skew is judged against the mean of the registers on port paths. In
-# run 17 the bank gates moved earlier and took that mean with them, and 17
-# pass-through registers on late leaves ended 70 ps after it, which the
-# placement estimates at the tree step did not show. The leaves are moved
-# here, on the extracted wires. The extraction is then read again, which
-# leaves the few moved nets with partial parasitics until they are routed.
-# Moved after the incremental global route has started, the first repair
-# stopped on EST-0104, so the moves are made before it and only touched
-# again afterwards, so that global routing takes up their nets.
-source $::env(SGE_ROOT)/flow/common/gates.tcl
-source $::env(SGE_ROOT)/flow/common/port_skew.tcl
-balance_port_leaves [[$block findBTerm clk] getNet] \
-  [get_ports {ln_* rd_* ctl_* bist_sel bist_start pt_in*}] \
-  [get_ports {ro_* pt_out* bist_done bist_fail*}] 60 25 0
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell.spef
-}
-report_slack "after the port leaves"
-
 # CELLS BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -64,12 +43,6 @@ foreach inst [$block getInsts] {
 # buffer leaves wires that no longer reach their pins (RSZ-0074).
 global_route -start_incremental
 repair_design -verbose
-foreach move $::port_leaf_moves {
-  lassign $move leaf net
-  set pin [$leaf findITerm A]
-  $pin disconnect
-  $pin connect $net
-}
 repair_timing -hold -hold_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_buffering -skip_pin_swap \
   -skip_buffer_removal -verbose
