@@ -190,3 +190,23 @@ overflow is that of global routing.
      - 0
      - 1,504
      - slice_fifth_route
+   * - 18
+     - sge_top
+     - detailed route, stopped in its second iteration (51,585 violations after the first)
+     - -70.8
+     - -125.8
+     - -77.8
+     - 0
+     - 51,585 (router)
+     - 9,221 (tree built, with taps)
+     - top_first_route
+   * - 19
+     - sge_slice
+     - ECO rerun on run 17's route with port leaves moved, full sign-off; taken back
+     - +8.8
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 1,504
+     - slice_port_leaves

@@ -11,20 +11,21 @@ spine and the three top SRAMs.
 
 ![The routed sge_slice: eight banks along the north edge, steering and readout below](doc/images/sge_slice.png)
 
-The routed `sge_slice` (122.0 x 58.3 um), fourth route (run 14).
+The routed `sge_slice` (122.0 x 58.3 um), fifth route (run 17).
 
 ![The top after its clock tree: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The top (656.0 x 101.5 um) after its clock tree (run 15); it is not routed.
+The top (656.0 x 101.5 um) after its clock tree (run 18), with the tag
+tables above the spine band; it is not yet routed to GDS.
 
 ## Targets and results
 
 The slice's figures, its bench, coverage and mutants included, come from
-its full sign-off run 14, on the build of the commit that records it. The
-top's bench, coverage and mutant figures come from its sign-off of those
-checks at commit `483cea4` (the RTL has not changed since), and its layout
-figures from run 15, on the same build as run 14. The run records are in `runs/`, the recorded
-sign-off figures in `runs/signoff.csv`.
+its full sign-off of run 17, on the build of commit `bab893d`. The top's
+bench, coverage and mutant figures come from its sign-off of those checks
+at commit `483cea4` (the RTL has not changed since), and its layout figures
+from run 18, at commit `3bfec79`. The run records are in `runs/`, the
+recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -35,20 +36,21 @@ sign-off figures in `runs/signoff.csv`.
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
 | Coverage, lines and branches, at least 90% | 100% and 100%, both levels | `signoff --only coverage,mutants` |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same (slice: run 14) |
-| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 14 |
-| Slice setup at SS, 1.0 GHz | +10.2 ps | slice sign-off, run 14 |
-| Slice hold at FF | +8.9 ps | same |
-| Slice port skew at SS, at most 50 ps | 56.4 ps, 7 of 901 port registers | same |
-| Slice clock-pin slew at TT, at most 60 ps | 40.2 ps | same |
-| Slice static drop, 0.3% a rail | 0.22% (VDD and VSS) | same |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same (slice: run 17) |
+| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 17 |
+| Slice setup at SS, 1.0 GHz | +14.5 ps | slice sign-off, run 17 |
+| Slice hold at FF | +5.0 ps | same |
+| Slice port skew at SS, at most 50 ps | 70.0 ps, 17 of 901 port registers | same |
+| Slice clock-pin slew at TT, at most 60 ps | 43.2 ps | same |
+| Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean | same |
-| Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | `tests/check_floorplan.tcl` on run 14 |
-| Scan shift through every chain | slice 2 of 2 (final netlist), top 8 of 8 (clock-tree netlist) | `tests/run_scan_shift.sh`, runs 14 and 15 |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 15 |
-| Top setup at SS, 1.0 GHz | -94.9 ps after the tree (flow's view, not sign-off) | run 15 |
-| Top hold at FF | repaired to the flow's 10 ps margin after the tree | run 15 |
-| SLVT share, at most 35% of cells | 0% slice (final), 0.8% top (tree) | `tests/vt_share.tcl` |
+| Slice aspect about 2:1, utilization 53% | 2.10:1, 54.3% | slice sign-off, run 17 |
+| Scan shift through every chain | slice 2 of 2 (final netlist, run 17), top 8 of 8 (clock-tree netlist, run 18) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 18 |
+| Top global routing | no overflow (23.8% of resources) | run 18 |
+| Top setup at SS, 1.0 GHz | -70.8 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 18 |
+| Top hold at FF | -77.8 ps at global route on `pt_in` of the eastern slices (flow's view) | run 18 |
+| SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree) | `tests/vt_share.tcl` |
 | Top static drop, 2.1% a rail | not measured | |
 
 ## Status
@@ -64,25 +66,33 @@ Closed:
   both levels with every throughput goal met, with 100% line and branch
   coverage and the mutant bars met. CI runs coverage and mutants at both
   levels.
-- Constraints by mode, and the flow to the clock tree at both levels at
+- Constraints by mode, and the flow to global routing at both levels at
   1.0 GHz.
-- The slice routed to GDS through an ECO stage at 53.7% utilization, with
-  its views. Its run 14 passed 24 sign-off checks, setup, hold, slew, DRC,
+- The slice routed to GDS through an ECO stage at 54.3% utilization, with
+  its views. Its run 17 passed 26 sign-off checks, setup, hold, slew, DRC,
   LVS, IR and gate simulation among them.
+- Pin access to the slice at the top: the slice abstract's obstruction was
+  spaced by the wide-metal rule, which left no connected pin an access point
+  (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Slice port skew: 56.4 ps against 50, because the tree script moved one
-  bank's clock gate further ahead than its registers needed.
-- Top: built to its clock tree by region (regions within 20 ps at SS, hold
-  repaired), but pin access stops before routing with no access point on
-  one slice pin (`u_slice0/bist_done`, DRT-0073), whose cause was not found
-  (`runs/top_third_clock_tree.rst`). So the top has no GDS, IR, DRC, LVS or
-  sign-off run, and flat timing across the levels has not run. Its setup
-  after the tree is -94.9 ps, and port paths lose about 80 ps to OCV on an
-  insertion delay of 830 ps.
-- The top's crossings are listed in `signoff/sge_top.toml` and passed on the
-  clock-tree netlist in a scratch run; the test access reset is listed
-  with a reason, which the command does not verify.
+- Slice port skew: 70.0 ps against 50, on 17 pass-through registers that sit
+  on late leaves of the free tree; the tree script balances only gated
+  branches. Moving those leaves in the ECO (run 19) shifted the mean and
+  left 65.9 ps on other registers, with a hold and two slew misses, so it
+  was taken back (`runs/slice_port_leaves.rst`).
+- Top: global routing converges (run 18), but detailed routing still had
+  42,864 violations in its second iteration and was stopped, so the top has
+  no GDS, IR, DRC, LVS or sign-off run, and flat timing across the levels
+  has not run (`runs/top_first_route.rst`).
+- Top hold on `pt_in` under the eastern slices: the port budget's reference
+  register and the slice's pass-through registers share only the tree's
+  root, and 5% OCV on about 800 ps of clock path on each side asks for
+  about 80 ps of delay that cannot be placed near those pins. The slice's
+  `pt_in` hold budget must carry it.
+- The top's crossings are listed in `signoff/sge_top.toml` and passed on an
+  earlier clock-tree netlist in a scratch run; the test access reset is
+  listed with a reason, which the command does not verify.
 
 ## Use
 
