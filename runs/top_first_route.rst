@@ -63,9 +63,9 @@ global routing fill the band near the south pins that the router then
 cannot legalise, and the 8,224 hold buffers, four times run 16's. Why hold
 repair needed so many more is not settled either; the unrepairable
 ``pt_in`` endpoints may have kept it inserting elsewhere. So the top has no routed
-database, GDS, sign-off run, IR run or flat timing yet. Since the slice of
-run 19 changes the slice's views, the next top run starts again from
-placement, with the slice's ``pt_in`` hold budget fixed first (above).
+database, GDS, sign-off run, IR run or flat timing yet. The next top run
+follows a slice whose ``pt_in`` hold budget carries the top's OCV (above),
+so it starts again from placement.
 
 .. list-table::
    :header-rows: 1
