@@ -10,8 +10,11 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-# Six cores a run, so two runs can share the machine with other work.
-NUM_CORES := 6
+# Six cores for the slice, so two runs can share the machine with other
+# work. The top takes eight, since its detailed routing is most of a full
+# build.
+NUM_CORES_sge_slice := 6
+NUM_CORES_sge_top := 8
 ECO ?= 1
 
 # The platform's own list is replaced, so it is repeated here. DFFHQx4 has
@@ -42,7 +45,7 @@ macro-views: $(MACRO_LIBS)
 # $(1) level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS="$(DONT_USE)" \
   SGE_ROOT=$(ROOT) SGE_BUILD=$(BUILD)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -60,7 +63,7 @@ $(1)-$(2): $(if $(3),$(1)-$(3)) $(MACRO_LIBS) $(BUILD)/$(1)/flow.sdc $(PREREQ_$(
 	@mkdir -p $(BUILD)/$(1)/stamps
 	$(STAGE) $(call stamp,$(1),$(2)) \
 	  --inputs $(if $(3),$(call stamp,$(1),$(3))) $(4) \
-	  --settings "$(DONT_USE) $(NUM_CORES)" \
+	  --settings "$(DONT_USE) $(NUM_CORES_$(1))" \
 	  --outputs $(6) -- \
 	  bash -c '$(call orfs,$(1)) $(5) $(if $(7),&& $(7))'
 endef
@@ -127,10 +130,10 @@ LAYOUT_VIEWS_sge_top := $(filter %.lef,$(SLICE_VIEWS))
 TIMING_VIEWS_sge_top := $(filter %.lib,$(SLICE_VIEWS))
 GDS_VIEWS_sge_top := $(call results,sge_slice)/6_final.gds
 
-# The top's global routing has settings of its own, given to its route
+# Each level's global routing has settings of its own, given to its route
 # stage alone.
-ROUTE_INPUTS_sge_top := flow/sge_top/global_route.tcl
-ROUTE_ARGS_sge_top := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/sge_top/global_route.tcl
+$(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/global_route.tcl)\
+  $(eval ROUTE_ARGS_$(level) := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/$(level)/global_route.tcl))
 
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))

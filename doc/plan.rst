@@ -395,6 +395,19 @@ costs about 75 ps of clock-to-output, 30 ps of wire and buffer and up to
 straight from the engine's north edge, which has 400 ps, plus about 50 ps of
 top wire, so it is given 450 ps.
 
+The hold side of ``pt_in`` is set by the top. The engine's port budget
+counts from a reference register near the mean of the top's tree, and
+OpenSTA gives no reconvergence credit between a port's reference pin and the
+capturing clock, so the top's hold check on ``pt_in`` carries 5% of
+derating on each side of the top's tree. At FF that is about 460 ps to the
+reference register and 365 ps to the slice's clock pin (run 21's tree),
+which costs 41 ps, and the slices of run 17 missed it by 13 ps.
+The top has no rows near its north edge to add that delay, so the slice
+takes ``pt_in`` with a minimum input delay of -60 ps and adds it inside. At
+SS the top needs 66 ps, and the same cells give well over twice their FF
+delay there. A first try at -80 ps (run 20) put 13 buffers and long wires
+on the path and broke its setup by 214 ps.
+
 The output FIFO holds eight lines. A line holds its place for seven cycles,
 from its read command to its entry into the FIFO, and the sequencer sees
 the FIFO count one cycle late, so eight entries sustain one line per cycle

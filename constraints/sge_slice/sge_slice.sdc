@@ -57,8 +57,14 @@ set lane_inputs [get_ports {rst_n ctl_slice* ln_* rd_* bist_sel bist_start}]
 set_input_delay {*}$outside -max 150 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 
+# The top times pt_in from its own reference register, and OpenSTA gives a
+# port's reference pin no reconvergence credit, so the top's hold check
+# carries 5% on each side of its tree: about 460 ps to the reference
+# register and 365 ps to the slice pin at FF, so 41 ps. The slice adds that
+# delay inside, where it has rows, so its hold budget here is -60 ps. At SS
+# the top needs 66 ps, which the same cells give more than twice over.
 set_input_delay {*}$outside -max 450 [get_ports pt_in*]
-set_input_delay {*}$outside -min 0 [get_ports pt_in*]
+set_input_delay {*}$outside -min -60 [get_ports pt_in*]
 
 set lane_outputs [get_ports {ro_* bist_done bist_fail* pt_out*}]
 set_output_delay {*}$outside -max 150 $lane_outputs

@@ -28,6 +28,9 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SGE_ROOT)/flow/scan/stitch.tcl
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(SGE_ROOT)/flow/sge_slice/cts_pre.tcl
+
 # SCAN
 export SGE_SCAN_CHAINS = 2
 export SGE_SCAN_HEADS = scan_in[0] scan_in[1]

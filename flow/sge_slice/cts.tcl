@@ -77,6 +77,16 @@ source $::env(SGE_BUILD)/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40
+
+# HOLD DELAY CELLS
+# Repair chose BUFx2 of about 12 ps at FF. With the pass-through's hold
+# budget it strung up to 13 of them across the bank row (run 20), whose
+# wires broke the path's setup by 214 ps. The hold pass may use only
+# HB4xp67 (30 ps at FF), so that a path needs a third as many cells.
+set buffers [get_lib_cells {*/BUF* */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+set_dont_use $buffers
+repair_timing_helper -hold -max_buffer_percent 40
+unset_dont_use $buffers
 detailed_placement
 check_placement -verbose
