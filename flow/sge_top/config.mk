@@ -40,7 +40,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The top is filled to about a quarter, but at 0.60 the logic of the west
+# block and the lower band was packed at 60 to 77% (run 21), and most of
+# detailed routing's violations were shorts and end-of-line spacing on M2
+# beside those cells. At 0.45 it spreads east along the band.
+export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(SGE_ROOT)/flow/sge_top/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(SGE_ROOT)/flow/sge_top/place.tcl
 

@@ -279,7 +279,19 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 # 65 ps or more under the western slices and by about 10 ps under u_slice3
 # (placement estimate), which sign-off judges.
 set_dont_touch [get_nets pt_in*]
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40
+
+# HOLD DELAY CELLS
+# Every input port's hold carries 5% of derating on each side of the
+# whole tree, since OpenSTA gives a port's reference pin no reconvergence
+# credit. Repair chose BUFx2 of about 12 ps at FF, five or six to a port,
+# and run 18 packed 2,870 of them at 91% beside the completion pins, where
+# detailed routing left 13,000 violations. The hold pass may use only
+# HB4xp67 (30 ps at FF), so that each port needs two or three.
+set buffers [get_lib_cells {*/BUF* */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+set_dont_use $buffers
+repair_timing_helper -hold -max_buffer_percent 40
+unset_dont_use $buffers
 
 # SPINE FENCES
 foreach fence $::spine_fences {

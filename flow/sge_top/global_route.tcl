@@ -7,3 +7,9 @@
 # round with no overflow and 24% of the resources in use. Detailed routing
 # works on the real tracks.
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# CLOCK LAYERS
+# The platform names the clock layers only in the floorplan's session, and
+# the tree was built for M5 wires (cts_pre.tcl), so the trunk and the tree
+# are held to M4 and up here.
+set_routing_layers -clock M4-M7
