@@ -5,7 +5,11 @@ Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the flow SDC,
 ideal clocks and placement parasitics; hold at the fast corner before the
 tree. Overflow is global placement's final density overflow. Runs 9 and 10 are
 read by sign-off at the final stage, with extracted wires, and their
-overflow is that of global routing.
+overflow is that of global routing. From run 17 on, the slice's figures are
+sign-off's (extracted wires, every corner), except run 20's, which are the
+ECO's extracted view before its repair. The top's figures of runs 18 and 21
+are the flow's view at global routing, with the scan enables free, and the
+DRC column gives detailed routing's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +214,43 @@ overflow is that of global routing.
      - 0
      - 1,504
      - slice_port_leaves
+   * - 20
+     - sge_slice
+     - ECO, stopped (pass-through hold budget -80 ps)
+     - -214.3
+     - -1,650.3
+     - -21.1
+     - 0
+     - 0
+     -
+     - slice_clock_layers
+   * - 21
+     - sge_top
+     - two detailed-route passes in a scratch session, on run 17's slice
+     - -146.0
+     - -310.5
+     - -4.2
+     - 0
+     - 6,834 (router)
+     -
+     - top_band_fences
+   * - 22
+     - sge_slice
+     - final, full sign-off (one slew miss)
+     - +15.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 1,461
+     - slice_clock_layers
+   * - 24
+     - sge_slice
+     - ECO rerun on run 22's route, full sign-off: SIGNOFF PASS
+     - +21.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 1,462
+     - slice_clock_layers

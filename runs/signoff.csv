@@ -7,15 +7,15 @@ sge_slice,bench_stream_bf16t_pct,100
 sge_slice,bench_stream_fp32t_pct,100
 sge_slice,bench_stream_fp8t_pct,50
 sge_slice,bench_stream_plain_pct,99.69
-sge_slice,cell_area_um2,1503.65
+sge_slice,cell_area_um2,1461.92
 sge_slice,core_area_um2,7026.51
 sge_slice,die_area_um2,7117.37
 sge_slice,excepted_endpoints,0
 sge_slice,exceptions,7
-sge_slice,hold_slack_ns,0.005046
+sge_slice,hold_slack_ns,0.001304
 sge_slice,period_ns,1
-sge_slice,power_mw,74.4283
-sge_slice,setup_slack_ns,0.014473
+sge_slice,power_mw,73.9904
+sge_slice,setup_slack_ns,0.020978
 sge_slice,synth_cells,11936
 sge_slice,timed_endpoints,9885
-sge_slice,wire_length_um,127363
+sge_slice,wire_length_um,124154

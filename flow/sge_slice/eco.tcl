@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
 # again. Setup repair only resizes and swaps Vt: a pin swap or a removed
 # buffer leaves wires that no longer reach their pins (RSZ-0074).
 global_route -start_incremental
-repair_design -verbose
+
+# The routed wires differ from the extraction that the repair reads, and
+# one pin of run 22 ended at 321.4 ps against the slew limit of 320, so
+# slew is repaired with a margin of 10%.
+repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_buffering -skip_pin_swap \
   -skip_buffer_removal -verbose
