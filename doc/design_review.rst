@@ -165,8 +165,8 @@ Findings
        and 2.1% in the top.
      - IR run of the top on the floorplan grid before the slice's M6 straps
        are fixed, then the IR run of both levels
-     - open: the slice meets its 0.3% share (0.22% on the fifth route, run
-       17); the top's IR run with the bumps waits for its routed database
+     - open: the slice meets its 0.3% share (0.22%, run 24, signed off);
+       the top's IR run with the bumps waits for its routed database
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes
@@ -189,9 +189,9 @@ Findings
        resets and modes).
      - Synthesis cell count per unit, placement of the slice (utilization
        after hold repair)
-     - counted: the banks are clocked 47 to 59 ps ahead of their input
-       registers, 1,177 hold buffers after the slice tree (fifth route, run
-       17); the routed slice fills 54.3% of its core
+     - counted: the banks are clocked 55 to 78 ps ahead of their free
+       registers, and 676 HB4xp67 hold cells follow the slice tree (run 22);
+       the signed-off slice of run 24 fills 53.7% of its core
    * - R2.1
      - A transposed tile with fewer rows than a row group fills only part of
        each output line, so the drain reads stale staging for the rows that

@@ -1,0 +1,83 @@
+sge_top: spine band opened and hold repaired with delay cells
+=============================================================
+
+Run 18's detailed routing had 51,585 violations after its first pass and
+did not converge in time. We ran that first pass again in a scratch session
+on run 18's global route (8 threads, 32 minutes) and wrote its violation
+report, to see where the violations lie.
+
+Where the violations were
+-------------------------
+
+Violations of run 18's first pass, in bins of 25 um by 10 um (x from the
+west edge, y from the south edge; about 42,000 of them located)::
+
+    y\x     0    25    50    75   100   125   150   175   200   225   250   275   300   325   350   375   400
+      20   158   261   348   279   821  1133   110    71   200   151   106    53    79    76    73    56    10
+      10   321   453   359   422  1222  1677   417   943  1013   869  1116  1292   484   679   965   789   559
+       0   916   450    95   555  5639  2637   249   436   672   561  1054   946   953   468   428   546   331
+
+Most were M2 shorts and end-of-line spacing, where cells are dense. Two
+areas held two thirds of them:
+
+* Beside the completion pins (x 100 to 150 um, y below 20 um), about
+  13,000. Cells filled 91% of that area. Hold repair had put 2,870 BUFx2 of
+  about 12 ps at FF there, five or six on each completion input, because
+  every input port's hold carries 5% of derating on both sides of the whole
+  tree (OpenSTA gives a port's reference pin no reconvergence credit).
+* The lower half of the spine band under ``u_slice0`` to ``u_slice2``, about
+  14,000, at 42 to 79% density. Each spine-lane fence covered the upper half
+  of the band under its slice, and the legalizer keeps other cells out of a
+  fence, so the west block's overflow (drain, crossbar and request logic)
+  was packed into the lower half. The lanes themselves filled their fences
+  to only 7% (about 850 cells of 175 um2 each).
+
+Fixes
+-----
+
+* Each lane fence is now 24 rows (6.5 um) deep, right below its slice.
+* The tree step's hold pass may use only HB4xp67 (30 ps at FF).
+* The clock tree is held to M4 to M7 in routing, as the tree was estimated
+  with M5 wires.
+* Placement density 0.45 instead of 0.60 (run 23 only).
+
+Run 21 (scratch)
+----------------
+
+Run 21 placed, built the tree and routed globally with the first two fixes
+(and the clock layers), on run 17's slice views, and then ran two passes of
+detailed routing in a scratch session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 21
+   * - Hold cells after the tree step
+     - 7,510 BUFx2
+     - 2,448 HB4xp67
+   * - Densest 25 x 10 um bin beside the completion pins
+     - 92%
+     - 49%
+   * - Densest bin of the band's lower half
+     - 79%
+     - 77%
+   * - Global routing, resources in use (no overflow in either)
+     - 23.8%
+     - 20.6%
+   * - Nets routed
+     - 63,440
+     - 55,529
+   * - Violations after the first pass
+     - 51,585
+     - 32,942
+   * - Violations after the second pass
+     - 42,864 at 40% of it, stopped
+     - 6,834
+
+Hold after the tree step was left at -18.6 ps on ``u_slice3/pt_in[1]``,
+with run 17's slice, whose ``pt_in`` budget did not yet carry the top's
+derating (see ``runs/slice_clock_layers.rst``). At global routing the
+flow's worst hold was -4.2 ps, on a spine lane's scan input, and its worst
+setup -146.0 ps, on ``u_slice3/scan_in[1]``, which only ``shift`` times.

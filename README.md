@@ -11,7 +11,7 @@ spine and the three top SRAMs.
 
 ![The routed sge_slice: eight banks along the north edge, steering and readout below](doc/images/sge_slice.png)
 
-The routed `sge_slice` (122.0 x 58.3 um), fifth route (run 17).
+The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The top after its clock tree: west block, four slices, spine band below them](doc/images/sge_top.png)
 
@@ -21,7 +21,8 @@ tables above the spine band; it is not yet routed to GDS.
 ## Targets and results
 
 The slice's figures, its bench, coverage and mutants included, come from
-its full sign-off of run 17, on the build of commit `bab893d`. The top's
+its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
+`a8838df`. The top's
 bench, coverage and mutant figures come from its sign-off of those checks
 at commit `483cea4` (the RTL has not changed since), and its layout figures
 from run 18, at commit `3bfec79`. The run records are in `runs/`, the
@@ -36,15 +37,15 @@ recorded sign-off figures in `runs/signoff.csv`.
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
 | Coverage, lines and branches, at least 90% | 100% and 100%, both levels | `signoff --only coverage,mutants` |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same (slice: run 17) |
-| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 17 |
-| Slice setup at SS, 1.0 GHz | +14.5 ps | slice sign-off, run 17 |
-| Slice hold at FF | +5.0 ps | same |
-| Slice port skew at SS, at most 50 ps | 70.0 ps, 17 of 901 port registers | same |
-| Slice clock-pin slew at TT, at most 60 ps | 43.2 ps | same |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same (slice: run 24) |
+| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 24 |
+| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, run 24 |
+| Slice hold at FF | +1.3 ps | same |
+| Slice port skew at SS, at most 50 ps | 39.4 ps | same |
+| Slice clock-pin slew at TT, at most 60 ps | 36.8 ps | same |
 | Slice static drop, 0.3% a rail | 0.22% | same |
-| Slice DRC, LVS, routing, slew | clean | same |
-| Slice aspect about 2:1, utilization 53% | 2.10:1, 54.3% | slice sign-off, run 17 |
+| Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
+| Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
 | Scan shift through every chain | slice 2 of 2 (final netlist, run 17), top 8 of 8 (clock-tree netlist, run 18) | `tests/run_scan_shift.sh` |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan, run 18 |
 | Top global routing | no overflow (23.8% of resources) | run 18 |
@@ -55,7 +56,8 @@ recorded sign-off figures in `runs/signoff.csv`.
 
 ## Status
 
-Nothing is signed off yet. The RTL is frozen at commit `19bd59d`; a later
+`sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
+SIGNOFF PASS on run 24. The top is not. The RTL is frozen at commit `19bd59d`; a later
 change to it needs a reason from a report, a review or a failing test.
 
 Closed:
@@ -68,19 +70,17 @@ Closed:
   levels.
 - Constraints by mode, and the flow to global routing at both levels at
   1.0 GHz.
-- The slice routed to GDS through an ECO stage at 54.3% utilization, with
-  its views. Its run 17 passed 26 sign-off checks, setup, hold, slew, DRC,
-  LVS, IR and gate simulation among them.
+- The slice, signed off (run 24): routed to GDS through an ECO stage at
+  53.7% utilization, with its views, and every one of its 27 sign-off
+  checks passing. Its clock tree is held to M4 to M6 in routing, which
+  brought the port skew from 70.0 to 39.4 ps, and its `pt_in` hold budget
+  carries the top's derating (`runs/slice_clock_layers.rst`). Its hold at
+  FF is left with only 1.3 ps.
 - Pin access to the slice at the top: the slice abstract's obstruction was
   spaced by the wide-metal rule, which left no connected pin an access point
   (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Slice port skew: 70.0 ps against 50, on 17 pass-through registers that sit
-  on late leaves of the free tree; the tree script balances only gated
-  branches. Moving those leaves in the ECO (run 19) shifted the mean and
-  left 65.9 ps on other registers, with a hold and two slew misses, so it
-  was taken back (`runs/slice_port_leaves.rst`).
 - Top: global routing converges (run 18), but detailed routing still had
   42,864 violations in its second iteration and was stopped, so the top has
   no GDS, IR, DRC, LVS or sign-off run, and flat timing across the levels
