@@ -81,3 +81,28 @@ with run 17's slice, whose ``pt_in`` budget did not yet carry the top's
 derating (see ``runs/slice_clock_layers.rst``). At global routing the
 flow's worst hold was -4.2 ps, on a spine lane's scan input, and its worst
 setup -146.0 ps, on ``u_slice3/scan_in[1]``, which only ``shift`` times.
+
+Run 23
+------
+
+Run 23 built the top from synthesis with all four fixes, on the slice of
+run 22, whose ``pt_in`` hold budget carries the top's derating. The top now
+runs on eight cores.
+
+* Tree step: the regions met within 14 ps at SS (773 to 787 ps). HB4xp67
+  hold cells numbered 3,186, and the flow's worst hold was +4.7 ps against
+  its 10 ps margin. Setup was -62.6 ps, on the slice scan inputs only.
+* Global routing: no overflow in two extra iterations, 21.3% of the
+  resources in use. After repair the flow's worst setup was -42.0 ps on
+  ``u_slice3/scan_in[0]`` (only ``shift`` times it), and its worst hold
+  +2.2 ps. Cell area 8,717 um2 (run 18: 9,221).
+* Densest 25 x 10 um bins: 65% beside the completion pins and 58% in the
+  band's lower half (run 21: 49% and 77%).
+
+Detailed routing, started at 05:55 on 8 threads, violations after each
+pass::
+
+    33,475  7,986  6,290  1,141  549  336  251  198  191
+
+The first pass took 27 minutes, each later one 3 to 20. The remaining
+violations are spread over M2 to M4 (shorts, spacing and end-of-line).

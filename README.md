@@ -15,8 +15,9 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The top after its clock tree: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The top (656.0 x 101.5 um) after its clock tree (run 18), with the tag
-tables above the spine band; it is not yet routed to GDS.
+The top (656.0 x 101.5 um) after its clock tree (run 23): the spine lanes
+in strips below the slices, the west block's logic spread along the band.
+It is not yet routed to GDS.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
 `a8838df`. The top's
 bench, coverage and mutant figures come from its sign-off of those checks
 at commit `483cea4` (the RTL has not changed since), and its layout figures
-from run 18, at commit `3bfec79`. The run records are in `runs/`, the
+from run 23, at commit `19f0884`. The run records are in `runs/`, the
 recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
@@ -46,11 +47,12 @@ recorded sign-off figures in `runs/signoff.csv`.
 | Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
-| Scan shift through every chain | slice 2 of 2 (final netlist, run 17), top 8 of 8 (clock-tree netlist, run 18) | `tests/run_scan_shift.sh` |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 18 |
-| Top global routing | no overflow (23.8% of resources) | run 18 |
-| Top setup at SS, 1.0 GHz | -70.8 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 18 |
-| Top hold at FF | -77.8 ps at global route on `pt_in` of the eastern slices (flow's view) | run 18 |
+| Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 23) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 23 |
+| Top global routing | no overflow (21.3% of resources) | run 23 |
+| Top detailed routing | 191 violations after the ninth pass, not ended | run 23 |
+| Top setup at SS, 1.0 GHz | -42.0 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 23 |
+| Top hold | +2.2 ps at global route (flow's view, both corners) | run 23 |
 | SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree) | `tests/vt_share.tcl` |
 | Top static drop, 2.1% a rail | not measured | |
 
@@ -81,15 +83,17 @@ Closed:
   (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top: global routing converges (run 18), but detailed routing still had
-  42,864 violations in its second iteration and was stopped, so the top has
-  no GDS, IR, DRC, LVS or sign-off run, and flat timing across the levels
-  has not run (`runs/top_first_route.rst`).
-- Top hold on `pt_in` under the eastern slices: the port budget's reference
-  register and the slice's pass-through registers share only the tree's
-  root, and 5% OCV on about 800 ps of clock path on each side asks for
-  about 80 ps of delay that cannot be placed near those pins. The slice's
-  `pt_in` hold budget must carry it.
+- Top: run 23 routes globally with no overflow, and its detailed routing
+  now converges (33,475 violations after the first pass, 191 after the
+  ninth, against 51,585 and no convergence in run 18), after the spine
+  lanes' fences were cut to a strip below each slice, the hold repair
+  was given delay cells and the placement density lowered
+  (`runs/top_band_fences.rst`). It had not ended when this was written, so
+  the top has no GDS, IR, DRC, LVS or sign-off run, and flat timing across
+  the levels has not run.
+- The top of run 23 was placed on run 22's slice views, which differ from
+  the signed-off run 24's by about 1 ps in their timing arcs; `make` builds
+  the top again from placement on run 24's views.
 - The top's crossings are listed in `signoff/sge_top.toml` and passed on an
   earlier clock-tree netlist in a scratch run; the test access reset is
   listed with a reason, which the command does not verify.
