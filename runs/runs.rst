@@ -256,11 +256,11 @@ DRC column gives detailed routing's violation count.
      - slice_clock_layers
    * - 23
      - sge_top
-     - detailed route on run 22's slice, still running at this commit (191 violations after the ninth pass)
+     - detailed route on run 22's slice, still running at this commit (60 violations after the thirteenth pass)
      - -42.0
      - -74.8
      - +2.2
      - 0
-     - 191 (router)
+     - 60 (router)
      - 8,717
      - top_band_fences

@@ -102,7 +102,10 @@ runs on eight cores.
 Detailed routing, started at 05:55 on 8 threads, violations after each
 pass::
 
-    33,475  7,986  6,290  1,141  549  336  251  198  191
+    33,475  7,986  6,290  1,141  549  336  251  198  191  165  111  90  60
 
-The first pass took 27 minutes, each later one 3 to 20. The remaining
-violations are spread over M2 to M4 (shorts, spacing and end-of-line).
+The first pass took 27 minutes, the next two about 30 each, and later ones
+3 to 10. After the eighth pass the 198 left were spread over M2 to M4
+(shorts, spacing and end-of-line). The run was still in detailed routing,
+in its fourteenth pass, when these records were committed, so the top has
+no final database, GDS or sign-off run yet.

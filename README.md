@@ -50,7 +50,7 @@ recorded sign-off figures in `runs/signoff.csv`.
 | Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 23) | `tests/run_scan_shift.sh` |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan, run 23 |
 | Top global routing | no overflow (21.3% of resources) | run 23 |
-| Top detailed routing | 191 violations after the ninth pass, not ended | run 23 |
+| Top detailed routing | 60 violations after the thirteenth pass, not ended | run 23 |
 | Top setup at SS, 1.0 GHz | -42.0 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 23 |
 | Top hold | +2.2 ps at global route (flow's view, both corners) | run 23 |
 | SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree) | `tests/vt_share.tcl` |
@@ -84,8 +84,8 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Top: run 23 routes globally with no overflow, and its detailed routing
-  now converges (33,475 violations after the first pass, 191 after the
-  ninth, against 51,585 and no convergence in run 18), after the spine
+  now converges (33,475 violations after the first pass, 60 after the
+  thirteenth, against 51,585 and no convergence in run 18), after the spine
   lanes' fences were cut to a strip below each slice, the hold repair
   was given delay cells and the placement density lowered
   (`runs/top_band_fences.rst`). It had not ended when this was written, so
