@@ -310,7 +310,16 @@ foreach fence $::spine_fences {
   }
 }
 
+# LEGALIZATION
+# Run 23's detailed routing stalled at 55 violations, 108 of the 111 left
+# after its tenth pass in 12 x 20 um at the east end of the completion
+# pins, where the hold cells and input registers sat at 71 to 76%. The
+# legalizer keeps a site free on each side of every cell, which the top's
+# quarter fill can afford. Set for the placement stage, the same padding
+# failed the improver's own check (DPL-0033), so it is set here alone.
 # Tree and repair buffers that land on a slice can be more than 100 rows
 # from a free row outside the spine fences.
+set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {1000 300}
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
