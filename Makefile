@@ -82,7 +82,7 @@ $(eval $(call stage_rule,$(1),synth,,$(RTL_$(1)) $(COMMON_INPUTS) flow/$(1)/conf
   do-yosys-canonicalize do-yosys do-1_synth,$(call results,$(1))/1_synth.odb,\
   $(call orfs_script,$(1),flow/common/units.tcl)))
 $(eval $(call stage_rule,$(1),floorplan,synth,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
-  flow/common/pins.tcl flow/scan/insert.tcl $(if $(filter sge_top,$(1)),flow/common/supply_pins.tcl),\
+  flow/common/pins.tcl flow/scan/insert.tcl $(if $(filter sge_top,$(1)),flow/common/supply_pins.tcl flow/sge_top/pdn_post.tcl),\
   do-floorplan,$(call results,$(1))/2_floorplan.odb))
 $(eval $(call stage_rule,$(1),place,floorplan,$(TIMING_VIEWS_$(1)) $(wildcard flow/$(1)/place.tcl flow/$(1)/fences.tcl) flow/scan/stitch.tcl \
   flow/common/report.tcl flow/common/supplies.tcl flow/common/place_repair.tcl,\

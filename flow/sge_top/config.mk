@@ -31,7 +31,7 @@ export CORE_AREA = 0.216 0.270 655.776 101.250
 export MACRO_ROWS_HALO_X = 2.7
 export FOOTPRINT_TCL = $(SGE_ROOT)/flow/sge_top/floorplan.tcl
 export PDN_TCL = $(SGE_ROOT)/flow/sge_top/pdn.tcl
-export POST_PDN_TCL = $(SGE_ROOT)/flow/common/supply_pins.tcl
+export POST_PDN_TCL = $(SGE_ROOT)/flow/sge_top/pdn_post.tcl
 export SGE_SUPPLY_PIN_LAYER = M9
 export POST_FLOORPLAN_TCL = $(SGE_ROOT)/flow/scan/insert.tcl
 
