@@ -7,8 +7,9 @@ tree. Overflow is global placement's final density overflow. Runs 9 and 10 are
 read by sign-off at the final stage, with extracted wires, and their
 overflow is that of global routing. From run 17 on, the slice's figures are
 sign-off's (extracted wires, every corner), except run 20's, which are the
-ECO's extracted view before its repair. The top's figures of runs 18 and 21
-are the flow's view at global routing, with the scan enables free, and the
+ECO's extracted view before its repair. The top's figures of runs 18 to 26
+are the flow's view at global routing, with the scan enables free (for
+run 25 the TNS is the route step's repair log's endpoint total), and the
 DRC column gives detailed routing's violation count.
 
 .. list-table::
@@ -256,11 +257,21 @@ DRC column gives detailed routing's violation count.
      - slice_clock_layers
    * - 23
      - sge_top
-     - detailed route on run 22's slice, still running at this commit (60 violations after the thirteenth pass)
+     - detailed route on run 22's slice, stopped in its fifteenth pass (55 violations after the fourteenth)
      - -42.0
      - -74.8
      - +2.2
      - 0
-     - 60 (router)
+     - 55 (router)
      - 8,717
      - top_band_fences
+   * - 25
+     - sge_top
+     - detailed route on run 24's slice with padded legalization, stopped in its tenth pass (208 violations after the ninth)
+     - -63.1
+     - -607.1
+     - +4.5
+     - 0
+     - 208 (router)
+     - 8,702
+     - top_routing_hotspot

@@ -106,6 +106,7 @@ pass::
 
 The first pass took 27 minutes, the next two about 30 each, and later ones
 3 to 10. After the eighth pass the 198 left were spread over M2 to M4
-(shorts, spacing and end-of-line). The run was still in detailed routing,
-in its fourteenth pass, when these records were committed, so the top has
-no final database, GDS or sign-off run yet.
+(shorts, spacing and end-of-line). The fourteenth pass ended with 55,
+and the run was stopped in its fifteenth pass, without a routed
+database. Where the last violations lay, and why, is in
+``runs/top_routing_hotspot.rst``.

@@ -15,9 +15,9 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The top after its clock tree: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The top (656.0 x 101.5 um) after its clock tree (run 23): the spine lanes
-in strips below the slices, the west block's logic spread along the band.
-It is not yet routed to GDS.
+The top (656.0 x 101.5 um) after its clock tree (run 26): the spine lanes
+in strips below the slices, the west block's logic spread east along the
+band under `u_slice0` and `u_slice1`. It is not yet routed to GDS.
 
 ## Targets and results
 
@@ -26,7 +26,9 @@ its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
 `a8838df`. The top's
 bench, coverage and mutant figures come from its sign-off of those checks
 at commit `483cea4` (the RTL has not changed since), and its layout figures
-from run 23, at commit `19f0884`. The run records are in `runs/`, the
+from runs 25 (commit `141f7b8`) and 26 (commit `caf8663`), which use the
+signed-off slice's views; the top's structure and crossings checks passed
+on run 25's global-route database at commit `615253c`. The run records are in `runs/`, the
 recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
@@ -47,13 +49,13 @@ recorded sign-off figures in `runs/signoff.csv`.
 | Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
-| Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 23) | `tests/run_scan_shift.sh` |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 23 |
-| Top global routing | no overflow (21.3% of resources) | run 23 |
-| Top detailed routing | 60 violations after the thirteenth pass, not ended | run 23 |
-| Top setup at SS, 1.0 GHz | -42.0 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 23 |
-| Top hold | +2.2 ps at global route (flow's view, both corners) | run 23 |
-| SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree) | `tests/vt_share.tcl` |
+| Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 26) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 26 |
+| Top global routing | no overflow (21.4% of resources) | run 26 |
+| Top detailed routing | not converged: 55 violations after run 23's fourteenth pass, 208 after run 25's ninth; run 26 in progress | runs 23, 25, 26 |
+| Top setup at SS, 1.0 GHz | -68.4 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 26 |
+| Top hold | +10.0 ps at global route (flow's view, both corners) | run 26 |
+| SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree, run 26) | `tests/vt_share.tcl` |
 | Top static drop, 2.1% a rail | not measured | |
 
 ## Status
@@ -83,20 +85,21 @@ Closed:
   (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top: run 23 routes globally with no overflow, and its detailed routing
-  now converges (33,475 violations after the first pass, 60 after the
-  thirteenth, against 51,585 and no convergence in run 18), after the spine
-  lanes' fences were cut to a strip below each slice, the hold repair
-  was given delay cells and the placement density lowered
-  (`runs/top_band_fences.rst`). It had not ended when this was written, so
-  the top has no GDS, IR, DRC, LVS or sign-off run, and flat timing across
-  the levels has not run.
-- The top of run 23 was placed on run 22's slice views, which differ from
-  the signed-off run 24's by about 1 ps in their timing arcs; `make` builds
-  the top again from placement on run 24's views.
-- The top's crossings are listed in `signoff/sge_top.toml` and passed on an
-  earlier clock-tree netlist in a scratch run; the test access reset is
-  listed with a reason, which the command does not verify.
+- Top: detailed routing does not converge yet. Runs 23 and 25 route
+  globally with no overflow. Run 23's detailed routing slowed to 10 to 17
+  minutes a pass with 55 violations left, and run 25 followed the same
+  course (208 after its ninth pass, when it was stopped). Nearly all of the
+  last violations lie in the funnel below `u_slice0` through which every
+  net between the west block and the spine band passes, on its two M5
+  strap columns, whose rail via stacks land on M3 and M4 every 0.27 um
+  (`runs/top_routing_hotspot.rst`). Run 26 takes those stacks out;
+  its detailed routing was in progress when this was written. The top has
+  no GDS, IR, DRC, LVS or sign-off run, and flat timing across the levels
+  has not run.
+- The top's crossings and structure checks pass on run 25's global-route
+  netlist (`signoff run --only structure,crossings`); the test access
+  reset and the scan data in the functional modes are listed with reasons,
+  which the command does not verify.
 
 ## Use
 
