@@ -9,7 +9,7 @@ overflow is that of global routing. From run 17 on, the slice's figures are
 sign-off's (extracted wires, every corner), except run 20's, which are the
 ECO's extracted view before its repair. The top's figures of runs 18 to 26
 are the flow's view at global routing, with the scan enables free (for
-run 25 the TNS is the route step's repair log's endpoint total), and the
+runs 25 and 26 the TNS is the route step's repair log's endpoint total), and the
 DRC column gives detailed routing's violation count.
 
 .. list-table::
@@ -274,4 +274,14 @@ DRC column gives detailed routing's violation count.
      - 0
      - 208 (router)
      - 8,702
+     - top_routing_hotspot
+   * - 26
+     - sge_top
+     - detailed route with two funnel columns' rail vias removed, still routing at this commit (5,558 violations after the third pass)
+     - -68.4
+     - -250.8
+     - +10.0
+     - 0
+     - 5,558 (router)
+     - 8,680
      - top_routing_hotspot

@@ -3,7 +3,7 @@ sge_top: the completion-pin corner and run 25
 
 Run 23's detailed routing converged at first and then slowed to one pass
 in 10 to 17 minutes, with 60 and then 55 violations left. In its
-thirteenth pass one worker spent 16 of the 17 minutes on a single region::
+fourteenth pass one worker spent 16 of the 17 minutes on a single region::
 
     [INFO DRT-0195] Start 13th guides tiles iteration.
         Completing 20% with 60 violations.
@@ -19,13 +19,13 @@ on the signed-off slice of run 24.
 Where the last violations were
 ------------------------------
 
-The router's report after the tenth pass (111 violations) placed 108 of
+The router's report after the eleventh pass (111 violations) placed 108 of
 them in 12 x 20 um at x = 140 to 152 um, y = 0 to 20 um: the east end of
 the completion pins (``lnk_cpl_data[511:416]`` at a pitch of 0.1 um,
 alternating M5 and M7) and the start of the shared-memory pins, just west
 of ``u_slice0``. They were shorts and spacing on M2 (43), M3 (33) and M4
 (23), between completion inputs, hold cells and ``u_tag``'s first-stage
-registers. The report after the fifth pass (336) already had 311 in
+registers. The report after the sixth pass (336) already had 311 in
 x = 120 to 160 um, y below 30 um.
 
 In the 12 um strip along the south edge, hold cells and density rose
@@ -96,7 +96,7 @@ at commit ``141f7b8``.
   2 h 27 min in, with no routed database.
 
 The padding spread the cells but did not move the violations. After the
-fifth pass, 293 of the 332 were again in x = 140 to 160 um, y below 20 um,
+sixth pass, 293 of the 332 were again in x = 140 to 160 um, y below 20 um,
 and of the 296 in x = 138 to 160 um, 197 lay within 0.5 um of the centre of
 an M5 strap pair, and 284 within 1 um, where a uniform spread would put
 37% within 1 um. They cluster on the two strap columns at x = 146.4 and
@@ -127,3 +127,65 @@ tables' east edge plus 2 um and ``u_slice0``'s west edge plus 4 um, below
 the slice: 945 vias, on the columns at x = 146.4 and 151.8 um. The rails
 there are fed from the strap pairs at x = 140.9 and 157.2 um. The M5
 straps and everything above them stay. The padding stays as well.
+
+Run 26
+------
+
+Run 26 is run 25 with the second fix, from the floorplan, at commit
+``caf8663``. The grid step removed 945 vias.
+
+* Tree step: regions within 12 ps at SS (772.9 to 784.8 ps). The tree
+  step's hold repair met its 10 ps margin; the route step added 294 hold
+  buffers.
+* Global routing: no overflow, 21.4% of the resources in use. Setup
+  -68.4 ps on ``u_slice3/scan_in[0]`` (``shift`` only), hold +10.0 ps.
+  54,154 cells, 8,680 um2.
+* Scan shift through all eight chains of the tree netlist passes
+  (``tests/run_scan_shift.sh``), and no cell is SLVT.
+* Detailed routing on 8 threads, with a violation report after every
+  pass (``-drc_report_iter_step 1``, which changes only the reports).
+  Violations after each pass, and those in x = 138 to 160 um below
+  y = 43.2 um, with how many lie within 0.5 um of a strap pair's centre:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pass
+       - Violations
+       - In the funnel
+       - On a strap column (x = 140.9, 146.3, 151.7, 157.1 um)
+     * - 1
+       - 32,907
+       -
+       -
+     * - 2
+       - 7,113
+       - 840
+       - 283 (79, 105, 51, 48)
+     * - 3
+       - 5,558
+       - 908
+       - 421 (210, 49, 45, 117)
+
+After the third pass run 25 had 5,430 violations in all (its report came
+only after the sixth). In run 26 the two cleared columns carried 94 of
+the funnel's violations after the third pass, and the columns on either
+side of them, whose stacks were left, 327. The violations follow the
+stacks, so the clearing was too narrow. The run was still routing when
+this record was written, and it has no routed database.
+
+Third change
+------------
+
+``flow/sge_top/pdn_post.tcl`` now clears the stacks from the tag tables'
+west edge (x = 120.6 um) to 15 um into the band (x = 165.3 um), below
+``u_slice0``: the eight columns from x = 124.7 to 162.5 um, about 3,800
+vias. The rails there are fed from the columns at x = 119.3 and 167.9 um.
+The top's own cells draw little current; sign-off's IR run will judge the
+longer rails. This change has not been run yet. If the violations move
+once more, the next step is the load in the funnel itself. The output
+FIFO's 4,551 cells lie in the band under ``u_slice0`` and ``u_slice1``
+(median x = 302 um in run 26), while the request data pins stand at
+x = 44 to 96 um, so all 512 ``lnk_req_data`` nets cross the funnel. A FIFO
+held west of the funnel, or request data pins east of it, would take them
+out.
