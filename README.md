@@ -23,14 +23,15 @@ band under `u_slice0` and `u_slice1`. It is not yet routed to GDS.
 
 The slice's figures, its bench, coverage and mutants included, come from
 its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
-`a8838df`. The top's
-bench, coverage and mutant figures come from its sign-off of those checks
-at commit `483cea4` (the RTL has not changed since), and its layout figures
-from runs 25 (commit `141f7b8`) and 26 (commit `caf8663`), which use the
-signed-off slice's views (the flow has changed since only in the rail via
-clearing of `flow/sge_top/pdn_post.tcl`, which has not been run); the top's structure and crossings checks passed
-on run 25's global-route database at commit `615253c`. The run records are in `runs/`, the
-recorded sign-off figures in `runs/signoff.csv`.
+`a8838df`. The top's bench, coverage and mutant figures come from its
+sign-off of those checks at commit `483cea4` (the RTL has not changed
+since), and its layout figures from runs 25 (commit `141f7b8`) and 26
+(commit `caf8663`), which use the signed-off slice's views. Since then the
+flow has changed only in the wider rail via clearing of
+`flow/sge_top/pdn_post.tcl`, which has not been run. The top's structure
+and crossings checks passed on run 25's global-route database at commit
+`615253c`. The run records are in `runs/`, the recorded sign-off figures
+in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
