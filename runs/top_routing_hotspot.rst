@@ -168,11 +168,13 @@ Run 26 is run 25 with the second fix, from the floorplan, at commit
        - 421 (210, 49, 45, 117)
 
 After the third pass run 25 had 5,430 violations in all (its report came
-only after the sixth). In run 26 the two cleared columns carried 94 of
-the funnel's violations after the third pass, and the columns on either
-side of them, whose stacks were left, 327. The violations follow the
-stacks, so the clearing was too narrow. The run was still routing when
-this record was written, and it has no routed database.
+only after the sixth). A uniform spread would put 19% of the funnel's
+violations within 0.5 um of a column's centre. In run 26 the two cleared
+columns held 156 after the second pass and 94 after the third, while the
+columns on either side of them, whose stacks were left, went from 127 to
+327. The violations gather on the stacks that remain, so the clearing
+looks too narrow, though two passes are early to judge. The run was still
+routing when this record was written, and it has no routed database.
 
 Third change
 ------------

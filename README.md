@@ -95,8 +95,9 @@ Open (each stands in `signoff/pending` with its figure):
   net between the west block and the spine band passes, on its two M5
   strap columns, whose rail via stacks land on M3 and M4 every 0.27 um
   (`runs/top_routing_hotspot.rst`). Run 26 took those two columns' stacks
-  out, and after its third pass the violations had moved to the columns
-  on either side (5,558 in all, 327 on those two columns). The flow now
+  out, and after its third pass the violations had gathered on the
+  columns on either side (5,558 in all, 327 on those two columns, up from
+  127 after the second pass). The flow now
   clears the stacks over eight columns; that has not been run yet. The top
   has no GDS, IR, DRC, LVS or sign-off run, and flat timing across the
   levels has not run.
