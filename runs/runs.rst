@@ -277,11 +277,11 @@ DRC column gives detailed routing's violation count.
      - top_routing_hotspot
    * - 26
      - sge_top
-     - detailed route with two funnel columns' rail vias removed, still routing at this commit (5,558 violations after the third pass)
+     - detailed route with two funnel columns' rail vias removed, still routing at this commit (19 violations after the eighth pass)
      - -68.4
      - -250.8
      - +10.0
      - 0
-     - 5,558 (router)
+     - 19 (router)
      - 8,680
      - top_routing_hotspot

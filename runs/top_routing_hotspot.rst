@@ -166,28 +166,38 @@ Run 26 is run 25 with the second fix, from the floorplan, at commit
        - 5,558
        - 908
        - 421 (210, 49, 45, 117)
+     * - 4
+       - 492
+       - 174
+       - 96 (58, 6, 22, 10)
+     * - 5
+       - 105
+       - 40
+       - 17 (9, 5, 3, 0)
+     * - 6
+       - 38
+       - 1
+       - 1 (0, 1, 0, 0)
+     * - 7
+       - 39
+       - 0
+       - 0
+     * - 8
+       - 19
+       - 0
+       - 0
 
-After the third pass run 25 had 5,430 violations in all (its report came
-only after the sixth). A uniform spread would put 19% of the funnel's
-violations within 0.5 um of a column's centre. In run 26 the two cleared
-columns held 156 after the second pass and 94 after the third, while the
-columns on either side of them, whose stacks were left, went from 127 to
-327. The violations gather on the stacks that remain, so the clearing
-looks too narrow, though two passes are early to judge. The run was still
-routing when this record was written, and it has no routed database.
-
-Third change
-------------
-
-``flow/sge_top/pdn_post.tcl`` now clears the stacks from the tag tables'
-west edge (x = 120.6 um) to 15 um into the band (x = 165.3 um), below
-``u_slice0``: the eight columns from x = 124.7 to 162.5 um, about 3,800
-vias. The rails there are fed from the columns at x = 119.3 and 167.9 um.
-The top's own cells draw little current; sign-off's IR run will judge the
-longer rails. This change has not been run yet. If the violations move
-once more, the next step is the load in the funnel itself. The output
-FIFO's 4,551 cells lie in the band under ``u_slice0`` and ``u_slice1``
-(median x = 302 um in run 26), while the request data pins stand at
-x = 44 to 96 um, so all 512 ``lnk_req_data`` nets cross the funnel. A FIFO
-held west of the funnel, or request data pins east of it, would take them
-out.
+Run 25 had 5,430 violations after its third pass, 332 after its sixth and
+208 after its ninth; run 26 had 38 after its sixth and 19 after its
+eighth, and none left in the funnel. A uniform spread would put 19% of the
+funnel's violations within 0.5 um of a column's centre. After the third
+pass the violations had gathered on the columns beside the cleared ones
+(327 of 908, up from 127 after the second pass), and a clearing over
+eight columns was committed on that evidence (``acf88dc``). The next
+passes cleared the funnel, so that change was taken back before it ran,
+and the flow is again run 26's. The 19 left after the eighth pass sit on two
+other strap columns near the south edge: 14 at x = 275.9 um, below the
+channel between ``u_slice0`` and ``u_slice1``, among ``u_link`` and
+``u_drain`` nets, and 5 at x = 135.5 um among the completion pins.
+The run was still routing when this record was written, and it has no
+routed database yet.

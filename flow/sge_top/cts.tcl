@@ -312,7 +312,7 @@ foreach fence $::spine_fences {
 
 # LEGALIZATION
 # Run 23's detailed routing stalled at 55 violations, 108 of the 111 left
-# after its eleventh pass in 12 x 20 um at the east end of the completion
+# after its tenth pass in 12 x 20 um at the east end of the completion
 # pins, where the hold cells and input registers sat at 71 to 76%. The
 # legalizer keeps a site free on each side of every cell, which the top's
 # quarter fill can afford. Set for the placement stage, the same padding

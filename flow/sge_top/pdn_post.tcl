@@ -2,26 +2,24 @@ source $::env(SGE_ROOT)/flow/common/supply_pins.tcl
 
 # RAIL VIAS IN THE FUNNEL
 # All traffic between the west block and the spine band passes below
-# u_slice0's south edge, east of the tag tables. There the V2 to V4 stacks
-# that join the M2 rails to each M5 strap pair land on M3 and M4 at every
-# rail, every 0.27 um, and detailed routing left its last violations on
-# those columns. With the two columns next to the slice cleared (run 26),
-# the violations moved to the next ones on either side, so the stacks are
-# taken out from the tag tables' west edge to 15 um into the band. The
-# rails there are fed from the columns at both ends, about 49 um apart;
-# the top's own cells draw little, and sign-off's IR run judges it.
+# u_slice0's south edge, between the tag tables and the slice. There the
+# V2 to V4 stacks that join the M2 rails to each M5 strap pair land on M3
+# and M4 at every rail, every 0.27 um, and run 25's detailed routing left
+# its last violations on those two columns. The stacks are taken out
+# there, and the rails are fed from the strap pairs on either side, about
+# 5.4 um away.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set table_west [[$block getDieArea] xMax]
+set table_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set table_west [expr {min($table_west, [[$inst getBBox] xMin])}]
+    set table_east [expr {max($table_east, [[$inst getBBox] xMax])}]
   }
 }
 set slice0 [$block findInst u_slice0]
 lassign [$slice0 getLocation] slice_x slice_y
-set x0 $table_west
-set x1 [expr {$slice_x + 15 * $dbu}]
+set x0 [expr {$table_east + 2 * $dbu}]
+set x1 [expr {$slice_x + 4 * $dbu}]
 set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

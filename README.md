@@ -26,9 +26,8 @@ its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
 `a8838df`. The top's bench, coverage and mutant figures come from its
 sign-off of those checks at commit `483cea4` (the RTL has not changed
 since), and its layout figures from runs 25 (commit `141f7b8`) and 26
-(commit `caf8663`), which use the signed-off slice's views. Since then the
-flow has changed only in the wider rail via clearing of
-`flow/sge_top/pdn_post.tcl`, which has not been run. The top's structure
+(commit `caf8663`), which use the signed-off slice's views. The flow has
+not changed since `caf8663`. The top's structure
 and crossings checks passed on run 25's global-route database at commit
 `615253c`. The run records are in `runs/`, the recorded sign-off figures
 in `runs/signoff.csv`.
@@ -54,7 +53,7 @@ in `runs/signoff.csv`.
 | Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 26) | `tests/run_scan_shift.sh` |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan, run 26 |
 | Top global routing | no overflow (21.4% of resources) | run 26 |
-| Top detailed routing | not converged: 55 violations after run 23's fourteenth pass, 208 after run 25's ninth, 5,558 after run 26's third (still routing) | runs 23, 25, 26 |
+| Top detailed routing | converging: 19 violations after run 26's eighth pass (run 25: 208 after its ninth, stopped), not ended | runs 25, 26 |
 | Top setup at SS, 1.0 GHz | -68.4 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 26 |
 | Top hold | +10.0 ps at global route (flow's view, both corners) | run 26 |
 | SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree, run 26) | `tests/vt_share.tcl` |
@@ -87,20 +86,19 @@ Closed:
   (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top: detailed routing does not converge yet. Runs 23 and 25 route
+- Top: detailed routing has not ended yet. Runs 23 and 25 route
   globally with no overflow. Run 23's detailed routing slowed to 10 to 17
   minutes a pass with 55 violations left, and run 25 followed the same
   course (208 after its ninth pass, when it was stopped). Nearly all of the
   last violations lie in the funnel below `u_slice0` through which every
   net between the west block and the spine band passes, on its two M5
   strap columns, whose rail via stacks land on M3 and M4 every 0.27 um
-  (`runs/top_routing_hotspot.rst`). Run 26 took those two columns' stacks
-  out, and after its third pass the violations had gathered on the
-  columns on either side (5,558 in all, 327 on those two columns, up from
-  127 after the second pass). The flow now
-  clears the stacks over eight columns; that has not been run yet. The top
-  has no GDS, IR, DRC, LVS or sign-off run, and flat timing across the
-  levels has not run.
+  (`runs/top_routing_hotspot.rst`). Run 26 takes those two columns'
+  stacks out, and its detailed routing converges: 38 violations after the
+  sixth pass, 19 after the eighth, none left in the funnel (run 25: 332
+  and 208 after its sixth and ninth). It was still routing when this was
+  written. The top has no GDS, IR, DRC, LVS or sign-off run, and flat
+  timing across the levels has not run.
 - The top's crossings and structure checks pass on run 25's global-route
   netlist (`signoff run --only structure,crossings`); the test access
   reset and the scan data in the functional modes are listed with reasons,
