@@ -13,8 +13,8 @@ fourteenth pass one worker spent 16 of the 17 minutes on a single region::
     [INFO DRT-0199]   Number of violations = 55.
 
 Run 23 was stopped there. This record covers where the last violations
-were, the change made for it, and run 25, the top rebuilt from placement
-on the signed-off slice of run 24.
+were, and runs 25 and 26, the top rebuilt on the signed-off slice of run
+24 with a change for each.
 
 Where the last violations were
 ------------------------------
@@ -195,8 +195,8 @@ pass the violations had gathered on the columns beside the cleared ones
 (327 of 908, up from 127 after the second pass), and a clearing over
 eight columns was committed on that evidence (``acf88dc``). The next
 passes cleared the funnel, so that change was taken back before it ran,
-and the flow is again run 26's. The 19 left after the eighth pass sit on two
-other strap columns near the south edge: 14 at x = 275.9 um, below the
+and the flow is again run 26's. The 19 left after the eighth pass sit on
+two other strap columns near the south edge: 14 at x = 275.9 um, below the
 channel between ``u_slice0`` and ``u_slice1``, among ``u_link`` and
 ``u_drain`` nets, and 5 at x = 135.5 um among the completion pins.
 The run was still routing when this record was written, and it has no
