@@ -277,11 +277,11 @@ DRC column gives detailed routing's violation count.
      - top_routing_hotspot
    * - 26
      - sge_top
-     - detailed route with two funnel columns' rail vias removed, still routing at this commit (19 violations after the eighth pass)
+     - detailed route with two funnel columns' rail vias removed: no violation after the tenth pass, then stopped on nets without wires (no database)
      - -68.4
      - -250.8
      - +10.0
      - 0
-     - 19 (router)
+     - 0 (router)
      - 8,680
      - top_routing_hotspot

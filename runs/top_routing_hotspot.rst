@@ -199,5 +199,20 @@ and the flow is again run 26's. The 19 left after the eighth pass sit on
 two other strap columns near the south edge: 14 at x = 275.9 um, below the
 channel between ``u_slice0`` and ``u_slice1``, among ``u_link`` and
 ``u_drain`` nets, and 5 at x = 135.5 um among the completion pins.
-The run was still routing when this record was written, and it has no
-routed database yet.
+
+After the ninth pass 19 were left and after the tenth none: detailed
+routing ended clean after 1 h 59 min on 8 threads. The route step then
+stopped before writing its database::
+
+    [INFO DRT-0267] cpu time = 13:59:12, elapsed time = 01:59:12, memory = 25345.60 (MB), peak = 28765.34 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The flow's check counts a net without wires as unrouted. Each of the 512
+``pt_in`` nets joins a port on the north edge to the slice pin right
+below it, and both have the same box (``pt_in[0]`` and
+``u_slice0/pt_in[0]`` both at x = 187.104 to 187.128 um, y = 101.424 to
+101.52 um), so the router needs no wire for them. The check's own list
+was not printed, so this cause is inferred from the geometry and not yet
+confirmed. Run 26 has no routed database.
+

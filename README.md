@@ -53,7 +53,7 @@ in `runs/signoff.csv`.
 | Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 26) | `tests/run_scan_shift.sh` |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan, run 26 |
 | Top global routing | no overflow (21.4% of resources) | run 26 |
-| Top detailed routing | converging: 19 violations after run 26's eighth pass (run 25: 208 after its ninth, stopped), not ended | runs 25, 26 |
+| Top detailed routing | no violation after run 26's tenth pass (run 25: 208 after its ninth, stopped); the route step then stopped on nets without wires, so no routed database | runs 25, 26 |
 | Top setup at SS, 1.0 GHz | -68.4 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 26 |
 | Top hold | +10.0 ps at global route (flow's view, both corners) | run 26 |
 | SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree, run 26) | `tests/vt_share.tcl` |
@@ -86,7 +86,7 @@ Closed:
   (`runs/top_first_global_route.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top: detailed routing has not ended yet. Runs 23 and 25 route
+- Top: no routed database yet. Runs 23 and 25 route
   globally with no overflow. Run 23's detailed routing slowed to 10 to 17
   minutes a pass with 55 violations left, and run 25 followed the same
   course (208 after its ninth pass, when it was stopped). Nearly all of the
@@ -96,9 +96,12 @@ Open (each stands in `signoff/pending` with its figure):
   (`runs/top_routing_hotspot.rst`). Run 26 takes those two columns'
   stacks out, and its detailed routing converges: 38 violations after the
   sixth pass, 19 after the eighth, none left in the funnel (run 25: 332
-  and 208 after its sixth and ninth). It was still routing when this was
-  written. The top has no GDS, IR, DRC, LVS or sign-off run, and flat
-  timing across the levels has not run.
+  and 208 after its sixth and ninth). Its tenth pass ended with no
+  violation, but the route step then stopped on its check for nets
+  without wires ("Design has unrouted nets"), most likely the 512
+  `pt_in` nets, whose ports have the same box as the slice pins below
+  them, and wrote no database. The top has no GDS, IR, DRC, LVS or
+  sign-off run, and flat timing across the levels has not run.
 - The top's crossings and structure checks pass on run 25's global-route
   netlist (`signoff run --only structure,crossings`); the test access
   reset and the scan data in the functional modes are listed with reasons,
