@@ -134,6 +134,8 @@ GDS_VIEWS_sge_top := $(call results,sge_slice)/6_final.gds
 # stage alone.
 $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/global_route.tcl)\
   $(eval ROUTE_ARGS_$(level) := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/$(level)/global_route.tcl))
+ROUTE_INPUTS_sge_top += flow/sge_top/route_post.tcl
+ROUTE_ARGS_sge_top += POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
 
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))
