@@ -96,7 +96,7 @@ $(eval $(call stage_rule,$(1),route,cts,$(ROUTE_INPUTS_$(1)),\
 # A level with an ECO script repairs its routed database before the final
 # stage, unless ECO=0. Extraction runs in a session of its own, since it drops the
 # router's patches.
-$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),$(eval $(call stage_rule,$(1),eco,route,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl,\
+$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),$(eval $(call stage_rule,$(1),eco,route,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(ECO_INPUTS_$(1)),\
   run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract,$(call results,$(1))/5_route.odb,\
   $(call orfs_script,$(1),flow/$(1)/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco)))
 $(eval $(call stage_rule,$(1),final,$(if $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl)),eco,route),$(GDS_VIEWS_$(1)) $(FINAL_INPUTS_$(1)),\
@@ -136,6 +136,7 @@ $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/
   $(eval ROUTE_ARGS_$(level) := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/$(level)/global_route.tcl))
 ROUTE_INPUTS_sge_top += flow/sge_top/route_post.tcl
 ROUTE_ARGS_sge_top += POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
+ECO_INPUTS_sge_top := flow/sge_top/port_wires.tcl
 FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl flow/sge_top/port_wires.tcl
 FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 
