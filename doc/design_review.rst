@@ -166,7 +166,9 @@ Findings
      - IR run of the top on the floorplan grid before the slice's M6 straps
        are fixed, then the IR run of both levels
      - open: the slice meets its 0.3% share (0.22%, run 24, signed off);
-       the top's IR run with the bumps waits for its routed database
+       the top's first IR run with the bumps, on its routed database (run
+       27), gives 13.3% on VDD and 11.4% on VSS against 2.1%, nearly all of
+       it from the slices' current, so the top's grid needs rework
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes

@@ -10,7 +10,8 @@ sign-off's (extracted wires, every corner), except run 20's, which are the
 ECO's extracted view before its repair. The top's figures of runs 18 to 26
 are the flow's view at global routing, with the scan enables free (for
 runs 25 and 26 the TNS is the route step's repair log's endpoint total), and the
-DRC column gives detailed routing's violation count.
+DRC column gives detailed routing's violation count. Run 27's figures are
+sign-off's, and its DRC column gives sign-off's drc check.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,23 @@ DRC column gives detailed routing's violation count.
      - 0 (router)
      - 8,680
      - top_routing_hotspot
+   * - 27
+     - sge_top
+     - first routed database and GDS (run 26's flow with wires for the pass-through nets, ports raised above the slices at the final stage); whole sign-off: 23 checks pass, grid, ir, slack, clocks, electrical and sdc fail; with the rail pads removed at the final stage, 24 pass and grid with them, and the drop is 13.3% (VDD) and 11.4% (VSS)
+     - -84.6
+     - -1,699
+     - -10.1
+     - 0
+     - 0 (sign-off)
+     - 8,680
+     - top_first_signoff
+   * - 28
+     - sge_top
+     - ECO on run 27's route: stopped after 55 minutes in incremental global routing, not committed
+     - -84.6 (before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_first_signoff

@@ -19,3 +19,24 @@ sge_slice,setup_slack_ns,0.020978
 sge_slice,synth_cells,11936
 sge_slice,timed_endpoints,9885
 sge_slice,wire_length_um,124154
+sge_top,bench_cycles,4760
+sge_top,bench_peak_from_ns,1654
+sge_top,bench_peak_to_ns,4214
+sge_top,bench_rwrite_pct,100
+sge_top,bench_stream_bf16t_pct,100
+sge_top,bench_stream_fp32t_pct,100
+sge_top,bench_stream_fp8t_pct,50
+sge_top,bench_stream_plain_pct,99.69
+sge_top,cell_area_um2,8680.49
+sge_top,core_area_um2,66198.4
+sge_top,die_area_um2,66950.5
+sge_top,excepted_endpoints,2930
+sge_top,exceptions,17
+sge_top,hold_slack_ns,-0.010058
+sge_top,max_delays_ns,11
+sge_top,period_ns,1
+sge_top,power_mw,364.321
+sge_top,setup_slack_ns,-0.084551
+sge_top,synth_cells,43104
+sge_top,timed_endpoints,83978
+sge_top,wire_length_um,781458

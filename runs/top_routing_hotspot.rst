@@ -213,6 +213,28 @@ The flow's check counts a net without wires as unrouted. Each of the 512
 below it, and both have the same box (``pt_in[0]`` and
 ``u_slice0/pt_in[0]`` both at x = 187.104 to 187.128 um, y = 101.424 to
 101.52 um), so the router needs no wire for them. The check's own list
-was not printed, so this cause is inferred from the geometry and not yet
-confirmed. Run 26 has no routed database.
+was not printed, so this cause was inferred from the geometry. Run 26 has
+no routed database.
+
+Wires over the shared pins (run 27)
+-----------------------------------
+
+A probe on the global-route database found exactly 512 nets with one
+port and one instance pin of the same box, all of them ``pt_in``, and
+the database's own abutment test (``isConnectedByAbutment``) false for
+each, since it does not count ports. A hook after detailed routing
+(``flow/sge_top/route_post.tcl``) now gives each such net a wire of the
+pin's size on the pin's layer (M5), which adds no shape outside the pins.
+It writes a database before the check whenever the check would still
+fail, so that a two-hour routing is not lost again.
+
+Run 27 repeated run 26 from the tree database with the hook added, on 8
+threads. Detailed routing followed run 26 exactly (32,907, 7,113, 5,558,
+492, 105, 38, 39, 19, 19 and 0 violations) in 2 h 01 min, and the step
+then passed its check::
+
+    Port wires over slice pins: 512
+    Design area 39407 um^2 60% utilization.
+
+This is the top's first routed database.
 

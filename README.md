@@ -13,24 +13,21 @@ spine and the three top SRAMs.
 
 The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
-![The top after its clock tree: west block, four slices, spine band below them](doc/images/sge_top.png)
+![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The top (656.0 x 101.5 um) after its clock tree (run 26): the spine lanes
-in strips below the slices, the west block's logic spread east along the
-band under `u_slice0` and `u_slice1`. It is not yet routed to GDS.
+The routed top (656.0 x 102.1 um), run 27: the west block with the
+descriptor queue and the tag tables, the four slices along the north edge,
+and the spine band below them. It is routed to GDS but not signed off.
 
 ## Targets and results
 
 The slice's figures, its bench, coverage and mutants included, come from
 its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
-`a8838df`. The top's bench, coverage and mutant figures come from its
-sign-off of those checks at commit `483cea4` (the RTL has not changed
-since), and its layout figures from runs 25 (commit `141f7b8`) and 26
-(commit `caf8663`), which use the signed-off slice's views. The flow has
-not changed since `caf8663`. The top's structure
-and crossings checks passed on run 25's global-route database at commit
-`615253c`. The run records are in `runs/`, the recorded sign-off figures
-in `runs/signoff.csv`.
+`a8838df`, run again with the same figures on the build of this commit.
+The top's figures come from its whole sign-off of run 27, on the build of
+the commit that adds this text (`signoff run signoff/sge_top.toml
+--record`), and its routing figures from runs 26 and 27. The run records
+are in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -40,9 +37,9 @@ in `runs/signoff.csv`.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | `signoff --only coverage,mutants` |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same (slice: run 24) |
-| Gate simulation from four start states | 24 of 24 runs pass (slice level) | slice sign-off, run 24 |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, runs 24 and 27 |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 19, slice 26 and 16 | same |
+| Gate simulation from four start states | 24 of 24 runs pass at each level | same |
 | Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, run 24 |
 | Slice hold at FF | +1.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 39.4 ps | same |
@@ -50,20 +47,27 @@ in `runs/signoff.csv`.
 | Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
-| Scan shift through every chain | slice 2 of 2 (final netlist, run 24), top 8 of 8 (clock-tree netlist, run 26) | `tests/run_scan_shift.sh` |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 26 |
-| Top global routing | no overflow (21.4% of resources) | run 26 |
-| Top detailed routing | no violation after run 26's tenth pass (run 25: 208 after its ninth, stopped); the route step then stopped on nets without wires, so no routed database | runs 25, 26 |
-| Top setup at SS, 1.0 GHz | -68.4 ps at global route, on a slice scan input that sign-off times only in shift (flow's view) | run 26 |
-| Top hold | +10.0 ps at global route (flow's view, both corners) | run 26 |
-| SLVT share, at most 35% of cells | 0% slice (final), 0% top (tree, run 26) | `tests/vt_share.tcl` |
-| Top static drop, 2.1% a rail | not measured | |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (final netlists, runs 24 and 27) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 27 |
+| Top global routing | no overflow (21.4% of resources) | run 27 |
+| Top detailed routing, DRC, LVS, routing check | no violation after the tenth pass; sign-off's drc, lvs and routing pass | run 27 |
+| Top setup at SS, 1.0 GHz | **-84.6 ps** (func and mbist, 101 endpoints), outputs -68.4 ps | top sign-off, run 27 |
+| Top hold at FF | **-10.1 ps** (15 endpoints) | same |
+| Top slew, port buffers | **905 pins over at SS** (the tck root, 845 ps), **514 ports without a buffer** | same |
+| Top port skew at SS, at most 50 ps | **50.5 ps** | same |
+| Top clock-pin slew at TT, at most 60 ps | **149.3 ps** (tck tree) | same |
+| Top static drop, 2.1% a rail | **VDD 13.3%, VSS 11.4%** | same |
+| Flat timing across both levels | **setup -84.6 ps, hold -10.1 ps** (the top's own paths); across the slice boundary +3.9 and +6.6 ps | `tests/run_flat_timing.sh`, run 27 |
+| SLVT share, at most 35% of cells | 0% slice, 0% top (final) | `tests/vt_share.tcl` |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 24. The top is not. The RTL is frozen at commit `19bd59d`; a later
-change to it needs a reason from a report, a review or a failing test.
+SIGNOFF PASS on run 24. The top is routed to GDS but not signed off:
+`signoff run signoff/sge_top.toml` gives SIGNOFF FAIL on run 27, with 24
+checks passing and five failing. The RTL is frozen at commit `19bd59d`; a
+later change to it needs a reason from a report, a review or a failing
+test.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), design review table with
@@ -73,39 +77,48 @@ Closed:
   both levels with every throughput goal met, with 100% line and branch
   coverage and the mutant bars met. CI runs coverage and mutants at both
   levels.
-- Constraints by mode, and the flow to global routing at both levels at
-  1.0 GHz.
+- Constraints by mode, and the flow from synthesis to GDS at both levels
+  at 1.0 GHz.
 - The slice, signed off (run 24): routed to GDS through an ECO stage at
   53.7% utilization, with its views, and every one of its 27 sign-off
   checks passing. Its clock tree is held to M4 to M6 in routing, which
   brought the port skew from 70.0 to 39.4 ps, and its `pt_in` hold budget
   carries the top's derating (`runs/slice_clock_layers.rst`). Its hold at
-  FF is left with only 1.3 ps.
-- Pin access to the slice at the top: the slice abstract's obstruction was
-  spaced by the wide-metal rule, which left no connected pin an access point
-  (`runs/top_first_global_route.rst`).
+  FF is left with only 1.3 ps, and flat timing finds no slice path or
+  boundary path short.
+- The top's routing (run 27): detailed routing converges once the rail
+  vias of the funnel below `u_slice0` are taken out
+  (`runs/top_routing_hotspot.rst`), and sign-off's drc, lvs, routing,
+  parasitics, grid, power, gatesim, equiv, rtl, crossings, structure,
+  bench, coverage and mutants checks pass on it
+  (`runs/top_first_signoff.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top: no routed database yet. Runs 23 and 25 route
-  globally with no overflow. Run 23's detailed routing slowed to 10 to 17
-  minutes a pass with 55 violations left, and run 25 followed the same
-  course (208 after its ninth pass, when it was stopped). Nearly all of the
-  last violations lie in the funnel below `u_slice0` through which every
-  net between the west block and the spine band passes, on its two M5
-  strap columns, whose rail via stacks land on M3 and M4 every 0.27 um
-  (`runs/top_routing_hotspot.rst`). Run 26 takes those two columns'
-  stacks out, and its detailed routing converges: 38 violations after the
-  sixth pass, 19 after the eighth, none left in the funnel (run 25: 332
-  and 208 after its sixth and ninth). Its tenth pass ended with no
-  violation, but the route step then stopped on its check for nets
-  without wires ("Design has unrouted nets"), most likely the 512
-  `pt_in` nets, whose ports have the same box as the slice pins below
-  them, and wrote no database. The top has no GDS, IR, DRC, LVS or
-  sign-off run, and flat timing across the levels has not run.
-- The top's crossings and structure checks pass on run 25's global-route
-  netlist (`signoff run --only structure,crossings`); the test access
-  reset and the scan data in the functional modes are listed with reasons,
-  which the command does not verify.
+- The top's drop: 13.3% on VDD and 11.4% on VSS against 2.1%, nearly all
+  of it the slices' current through the top's grid. Where it is lost
+  between the bumps and the slices' pins has not been traced.
+- The top's timing: setup -84.6 ps on the output FIFO's read select into
+  the link registers, outputs -68.4 ps, hold -10.1 ps; flat timing gives
+  the same paths. An ECO on the routed database was stopped in its
+  incremental global routing, and the top has no ECO stage yet.
+- The top's slew and clocks: the `tck` root buffer stands 400 um from its
+  port (845 ps of slew, and 149 ps at 28 clock pins of that tree), and the
+  port skew is 50.5 ps against 50.
+- Port buffers: the 512 `pt_in` ports go straight into the slices, which
+  are flush with the north edge, and `scan_out[0]` and `scan_out[1]` are
+  driven by flops. The final stage raises the `pt_in` ports two rows above
+  the slices and wires them down, because extraction and sign-off's
+  parasitics check fail on a port that lies on a slice pin. Rows for the
+  buffers above the slices are the planned fix, with the grid, in a new
+  floorplan.
+- The test access port's port delays are set against the `tck` edge
+  instead of its mean arrival (sign-off's sdc check).
+- The project's floorplan check fails on the top: its rule still wants
+  the tag tables on the south edge, where the plan now puts them just
+  above the spine band (since run 18).
+- The top's crossings and structure checks list the test access reset and
+  the scan data in the functional modes with reasons, which the command
+  does not verify.
 
 ## Use
 
