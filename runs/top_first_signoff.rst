@@ -26,8 +26,9 @@ The final stage now starts with ``flow/sge_top/port_wires.tcl``: the die is
 raised by two rows (0.54 um) above the slices, each of these ports moves to
 the new north edge, and an M5 wire of the pin's width joins it to the slice
 pin below. Nothing else lies on the north edge. The flow's own drop
-analysis is skipped there, since it has no bump sources and stops on M8
-and M9. Run 27's final stage then extracted and wrote the GDS
+analysis is skipped there, since it has no bump sources, and the platform
+gives M8 and M9 no resistance (PSM-0021 by sign-off's notes; not run
+here). Run 27's final stage then extracted and wrote the GDS
 (656.0 x 102.1 um).
 
 Sign-off of run 27
