@@ -175,22 +175,67 @@ if {$level eq "sge_slice"} {
 
 if {$level eq "sge_top"} {
   # Slices in one row flush with the north edge, plain channels of at most
-  # 12 um, the descriptor queue mirrored so that its pins face east, the tag
-  # tables on the south edge with their pins facing west.
+  # 12 um, the descriptor queue mirrored so that its pins face east. The tag
+  # tables stand side by side in R0, pins facing west, at the east end of the
+  # west block and just above the spine band under the slices.
   set slices {}
-  set wrong {}
+  set queues {}
+  set tables {}
   foreach inst $macros {
-    set master [[$inst getMaster] getName]
     set box [$inst getBBox]
-    if {$master eq "sge_slice"} {
-      lappend slices [list [$box xMin] [$box xMax] [$box yMax] [$inst getOrient]]
-    } elseif {$master eq "fakeram7_64x256" && [$inst getOrient] ne "MY"} {
-      lappend wrong "[$inst getName] [$inst getOrient]"
-    } elseif {$master eq "fakeregfile_128x64" && ([$inst getOrient] ne "R0" || [um [expr {[$box yMin] - [$die yMin]}]] > 3.0)} {
-      lappend wrong "[$inst getName] [$inst getOrient] not on the south edge"
+    switch [[$inst getMaster] getName] {
+      sge_slice {
+        lappend slices [list [$box xMin] [$box xMax] [$box yMax] [$inst getOrient] [$box yMin]]
+      }
+      fakeram7_64x256 {
+        lappend queues $inst
+      }
+      fakeregfile_128x64 {
+        lappend tables [list [$box xMin] $inst]
+      }
     }
   }
-  judge [expr {![llength $wrong]}] sram_orientation "[llength $wrong] SRAMs misplaced $wrong"
+
+  # SRAMS
+  set wrong {}
+  if {[llength $queues] != 1 || [llength $tables] != 2} {
+    lappend wrong "[llength $queues] descriptor queues and [llength $tables] tag tables, wanted 1 and 2"
+  }
+  foreach inst $queues {
+    if {[$inst getOrient] ne "MY"} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+  }
+  set reference ""
+  if {![info exists ::env(SGE_WEST_WIDTH)] || ![llength $slices]} {
+    lappend wrong "no SGE_WEST_WIDTH or no slices to place the tag tables against"
+  } else {
+    set band_top [um [tcl::mathfunc::min {*}[lmap slice $slices {lindex $slice 4}]]]
+    set west_width $::env(SGE_WEST_WIDTH)
+    set reference [format "(spine band top %.2f um, west block %.2f um wide)" $band_top $west_width]
+    set row_y {}
+    set last_x {}
+    foreach entry [lsort -integer -index 0 $tables] {
+      set inst [lindex $entry 1]
+      set box [$inst getBBox]
+      set rise [expr {[um [$box yMin]] - $band_top}]
+      # The floorplan lifts the tables 2.16 to 4.32 um clear of the band, onto
+      # the 2.16 um grid of their M4 pins. Two tables and their gaps fit in
+      # four table widths.
+      set reach [expr {4 * [um [$box getDX]]}]
+      if {[$inst getOrient] ne "R0" || $rise < 0 || $rise > 4.32
+          || [um [$box xMax]] > $west_width || [um [$box xMin]] < $west_width - $reach
+          || ($last_x ne "" && [$box xMin] < $last_x)} {
+        lappend wrong [format "%s %s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+      }
+      dict set row_y [$box yMin] 1
+      set last_x [$box xMax]
+    }
+    if {[dict size $row_y] > 1} {
+      lappend wrong "tag tables not side by side"
+    }
+  }
+  judge [expr {![llength $wrong]}] sram_orientation "[llength $wrong] SRAMs misplaced $reference $wrong"
   set slices [lsort -integer -index 0 $slices]
   set problems {}
   foreach slice $slices {
