@@ -39,6 +39,11 @@ step flat_timing '^(sge_|  |mode|func|mbist|shift|Ten|FAIL|PASS|Warning: There)'
 step clock_report '^[^W]' sta -no_splash -exit tests/clock_report.tcl
 step vt_share '.' openroad -no_splash -no_init -exit tests/vt_share.tcl
 
+# IR DROP
+# Sign-off loads each slice at the centres of its supply straps, so the top's
+# drop is judged again with each slice's power spread over its area.
+step ir_top '^(VDD|VSS|LOADS|FAIL|PASS|database|slice|limit)' bash tests/run_own_ir.sh
+
 # FUNCTION
 step latency '' bash tests/run_latency.sh
 step xprop '' bash tests/run_xprop.sh
