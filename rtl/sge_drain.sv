@@ -312,7 +312,6 @@ module sge_drain
   entry_t             head;
   entry_t             incoming;
   logic [2:0]         fifo_wr;
-  logic [DEPTH-1:0]   fifo_rd;      // one-hot, to keep the head select shallow
   logic [3:0]         fifo_count;
   logic               smem_load;
 
@@ -348,10 +347,27 @@ module sge_drain
     assign fifo[e] = stored;
   end
 
+  // HEAD SELECT
+  // The one-hot read pointer is kept in nine copies, one for each 64 data
+  // bits and one for the header, because a single copy drove 567 select
+  // gates through six levels of buffers and missed setup into the link's
+  // request registers by 85 ps.
+  localparam int SELECT_COPIES = 9;
+
+  (* keep *) logic [SELECT_COPIES-1:0][DEPTH-1:0] fifo_rd;
+  logic [$bits(entry_t)-1:0] select_mask [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_select
+    for (genvar g = 0; g < SELECT_COPIES - 1; g++) begin : g_lane
+      assign select_mask[e][64*g +: 64] = {64{fifo_rd[g][e]}};
+    end
+    assign select_mask[e][$bits(entry_t)-1:512] = {($bits(entry_t) - 512){fifo_rd[SELECT_COPIES-1][e]}};
+  end
+
   always_comb begin
     head = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head = head | (fifo[e] & {$bits(entry_t){fifo_rd[e]}});
+      head = head | (fifo[e] & select_mask[e]);
     end
   end
   assign wr_valid = (fifo_count != 4'd0) & last_target;
@@ -367,7 +383,7 @@ module sge_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_wr <= 3'd0;
-      fifo_rd <= DEPTH'(1);
+      fifo_rd <= {SELECT_COPIES{DEPTH'(1)}};
       fifo_count <= 4'd0;
       reserved <= 4'd0;
     end else begin
@@ -375,7 +391,9 @@ module sge_drain
         fifo_wr <= fifo_wr + 3'd1;
       end
       if (pop) begin
-        fifo_rd <= {fifo_rd[DEPTH-2:0], fifo_rd[DEPTH-1]};
+        for (int c = 0; c < SELECT_COPIES; c++) begin
+          fifo_rd[c] <= {fifo_rd[c][DEPTH-2:0], fifo_rd[c][DEPTH-1]};
+        end
       end
       fifo_count <= fifo_count + {3'd0, track_valid[5]} - {3'd0, pop};
       reserved <= reserved + {3'd0, reserve} - {3'd0, pop};
