@@ -90,11 +90,13 @@ if {$sdc_mode eq "flow"} {
 
 # TEST ACCESS PORT
 # TMS and TDI are launched on the falling edge of TCK and TDO is sampled on
-# the rising one, a quarter of the period from each edge.
-set_input_delay -clock tck -clock_fall -max 5000 [get_ports {tms tdi}]
-set_input_delay -clock tck -clock_fall -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 5000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+# the rising one, a quarter of the period from each edge, both counted from
+# the mean arrival of tck at the port's registers.
+set tap_outside [at_mean_arrival tck]
+set_input_delay {*}$tap_outside -clock_fall -max 5000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -clock_fall -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # RESETS
 # rst_n is asynchronous and reaches only the three-stage synchronizer, and
