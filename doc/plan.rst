@@ -449,6 +449,18 @@ Power
   and drop onto the slices' M6 straps, which are the slices' supply pins.
 * Each bump is modelled as a source spread over its landing pad on its M9
   strap, not as a single point.
+* M8 is the only layer that carries the top's current across, from a bump
+  column to points up to 50 um away, and 86 um at the east end of
+  ``u_slice3``, which lies beyond the last VDD column (570 um). Each net
+  carries about 0.8 mA per um of engine width. With M8 at 0.40 ohm/sq (the
+  value sign-off reads for the kit) over a fraction f of the 101.5 um die
+  height, the drop midway between two columns is about
+  0.8 mA/um x 0.40 ohm / (f x 101.5 um) x (50 um)^2 / 2, which is 27 mV at
+  f = 0.15 (runs up to 27) and 13 mV at f = 0.31 (run 29, 1.7 um straps
+  every 2.7 um, the widest that the deck's spacing allows). The east end
+  takes three times the midway figure. Against the top's 2.1% (14.7 mV),
+  M8 alone cannot carry the current, so the bump plan itself (where the
+  columns fall against the die's edges) is the next lever.
 * The slice has M1 and M2 rails and M5 and M6 straps, sized together with
   the pass-through and steering tracks.
 * For the analysis each 128 x 64 macro draws 2.5 mW and the 64 x 256 macro

@@ -64,3 +64,11 @@ export SGE_SCAN_EXCLUDE = u_rst_sync/* u_tap/* u_sync_bist_sel/meta* u_sync_bist
 # The tree's own settings are in the hook, so that a change to them reruns
 # the tree step alone.
 export PRE_CTS_TCL = $(SGE_ROOT)/flow/sge_top/cts_pre.tcl
+
+# REPAIR MARGINS
+# Run 27 lost 16 ps of setup and 20 ps of hold between global and detailed
+# routing, and left 905 pins over the slew limit at SS on the extracted
+# wires, so the top's repair aims past each limit by about that much.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 25
+export SLEW_MARGIN = 20

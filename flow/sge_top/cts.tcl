@@ -135,6 +135,41 @@ foreach name [lsort $::slice_clock_pins] {
 }
 global_connect
 
+# TEST CLOCK FEED
+# The builder roots the tck tree at the middle of its sinks, and the fail
+# bits of the spine lanes spread those along the engine, so the port's wire
+# ran 400 um to the root and reached it with 845 ps of slew (run 27).
+# Repeaters at most 100 um apart now carry tck from its port to the root.
+set tck_port [$block findBTerm tck]
+set tck_net [$tck_port getNet]
+set tck_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$tck_net getITerms] {
+  lassign [$iterm getAvgXY] found load_x load_y
+  incr sum_x $load_x
+  incr sum_y $load_y
+  lappend tck_loads $iterm
+}
+set port_box [$tck_port getBBox]
+set from_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set from_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set to_x [expr {$sum_x / double([llength $tck_loads]) / $dbu}]
+set to_y [expr {$sum_y / double([llength $tck_loads]) / $dbu}]
+set steps [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / 100.0)))}]
+set feed [clock_buffer clkbuf_tck_feed_0 [expr {$from_x + 2.0}] [expr {$from_y + 2.0}] $tck_net]
+for {set k 1} {$k < $steps} {incr k} {
+  set feed [clock_buffer clkbuf_tck_feed_$k [expr {$from_x + ($to_x - $from_x) * $k / $steps}] \
+    [expr {$from_y + 2.0 + ($to_y - $from_y - 2.0) * $k / $steps}] $feed]
+}
+foreach iterm $tck_loads {
+  $iterm disconnect
+  $iterm connect $feed
+}
+utl::info FLW 986 [format "tck fed through %d repeaters to %d loads around (%.1f, %.1f)" \
+  $steps [llength $tck_loads] $to_x $to_y]
+global_connect
+
 # CLOCK GATES
 # The builder puts a region's gates on a tree of their own, and each gate
 # drives a tree below it, so gated registers came out 20 to 145 ps after

@@ -12,16 +12,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # CORE GRID
 # Bumps stand on a 50 um grid, in columns that alternate between VDD and
 # VSS. Each column lands on a group of M9 straps of its net, so each net has
-# a group every 100 um. M8 straps alternate between the nets every 5.4 um and
-# tie the columns together. M5 to M7 feed the top's own cells in the west
-# block and the spine band. The M9 straps are the top's supply pins.
+# a group every 100 um. M8 is the only layer that carries current across,
+# up to 50 um from a column of the same net, and in run 27 that spread gave
+# 22 mV at the top's own cells midway between the columns. M8 is therefore
+# filled to 63%, with 1.7 um straps alternating between the nets every
+# 2.7 um (the deck's 1.0 um spacing for wide straps, and no double cuts
+# below 1.805 um). M5 to M7 feed the top's own cells in the west block and
+# the spine band. The M9 straps are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
 
 # The deck allows M9 no wider than 2 um, so each bump column lands on six
 # 1.6 um straps at a pitch of 3.3 um, 18.1 um across and centred under the

@@ -62,3 +62,31 @@ foreach tail_name $::env(SGE_SCAN_TAILS) {
   $tail connect $net
   utl::info FLW 961 "scan: $tail_name, [llength $walk] flops in [dict size $groups] clock groups"
 }
+
+# SCAN OUTPUT BUFFERS
+# The chains are stitched after the ports were buffered, so each scan_out
+# port is left on its last flop's output, and the final repair buffered
+# only some of them. Each port gets a buffer of its own. The port's net is
+# kept, so that the later repairs cannot take the buffer out; kept on the
+# buffer itself, it stopped repair_design from buffering the flop's net.
+foreach tail_name $::env(SGE_SCAN_TAILS) {
+  set net [[$block findBTerm $tail_name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 962 "scan: no driver on $tail_name"
+  }
+  if {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]} $tail_name _ stem
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports $tail_name] \
+    -buffer_name ${stem}_buffer -net_name ${stem}_port
+  set port_net [[$block findBTerm $tail_name] getNet]
+  $port_net setDoNotTouch 1
+  utl::info FLW 963 "scan: $tail_name driven by [[[lindex [$port_net getITerms] 0] getInst] getName]"
+}
