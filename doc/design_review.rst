@@ -167,8 +167,11 @@ Findings
        are fixed, then the IR run of both levels
      - open: the slice meets its 0.3% share (0.22%, run 24, signed off);
        the top's first IR run with the bumps, on its routed database (run
-       27), gives 13.3% on VDD and 11.4% on VSS against 2.1%, nearly all of
-       it from the slices' current, so the top's grid needs rework
+       27), gives 13.3% on VDD and 11.4% on VSS against 2.1%, at point
+       loads where sign-off puts each slice's power; with that power spread
+       over the slices (``tests/run_own_ir.sh``) the top gives 15.8% on VDD
+       at the east end of ``u_slice3`` and 5.1% on VSS, and 9.4% and 3.1%
+       with M8 widened (run 29, see R3.1)
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes
@@ -250,6 +253,20 @@ Findings
      - ``+test=reset_core``, ``tests/run_xprop.sh``, sign-off timing of the
        output ports
      - bench and xprop pass; top sign-off timing not finished
+   * - R3.1
+     - Thirteen bump columns at 50 um over the 656 um engine end with VSS at
+       both edges, so the last VDD column (570 um) is 86 um from the east
+       end of ``u_slice3``, where bank 7 draws 8 mW. M8, the only layer that
+       carries current across, has 0.40 ohm/sq, so the drop there reaches
+       about three times the 27 mV found midway between columns (run 27,
+       110.8 mV with the slices' power spread).
+     - high
+     - M8 widened to 63% of the layer (run 29), which cut the drop by 40%.
+       Not yet fixed: the columns against the die's edges (14 columns need
+       a die 668 um wide), without which the top's 2.1% cannot be met.
+     - ``tests/run_own_ir.sh`` on the final top, then sign-off's ir
+     - open: 9.4% on VDD at the east end of ``u_slice3``, 3.1% on VSS
+       (run 29)
    * - M1
      - A slot freed when its drain starts is taken by the next tile while its
        lines are still unread. With ``smem_ready`` at 0 the drain stalls, and

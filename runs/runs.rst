@@ -11,7 +11,7 @@ ECO's extracted view before its repair. The top's figures of runs 18 to 26
 are the flow's view at global routing, with the scan enables free (for
 runs 25 and 26 the TNS is the route step's repair log's endpoint total), and the
 DRC column gives detailed routing's violation count. Run 27's figures are
-sign-off's, and its DRC column gives sign-off's drc check.
+sign-off's, and its DRC column gives sign-off's drc check, as do run 29's.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,13 @@ sign-off's, and its DRC column gives sign-off's drc check.
      - n/a
      - n/a
      - top_first_signoff
+   * - 29
+     - sge_top
+     - from synthesis with the read select in nine copies, the tck feed, scan_out buffers, repair margins and M8 at 63%: no overflow at global routing, no violation after detailed routing's fourteenth pass (2 h 44 min), GDS; whole sign-off: 24 checks pass, sdc only on its stale pending row, ir, slack, clocks and electrical open; drop 8.8% (VDD) and 7.2% (VSS), own check 9.4% and 3.1%
+     - -53.4
+     - -2,815
+     - -41.8
+     - 0
+     - 0 (sign-off)
+     - 9,793
+     - top_second_route

@@ -15,7 +15,7 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 102.1 um), run 27: the west block with the
+The routed top (656.0 x 102.1 um), run 29: the west block with the
 descriptor queue and the tag tables, the four slices along the north edge,
 and the spine band below them. It is routed to GDS but not signed off.
 
@@ -24,9 +24,9 @@ and the spine band below them. It is routed to GDS but not signed off.
 The slice's figures, its bench, coverage and mutants included, come from
 its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
 `a8838df`, run again with the same figures on the build of this commit.
-The top's figures come from its whole sign-off of run 27, on the build of
-the commit that adds this text (`signoff run signoff/sge_top.toml
---record`), and its routing figures from runs 26 and 27. The run records
+The top's figures come from its whole sign-off of run 29, on the build of
+commit `3fa880e` (`signoff run signoff/sge_top.toml --record`), and its
+routing figures from run 29. The run records
 are in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
@@ -47,27 +47,32 @@ are in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (final netlists, runs 24 and 27) | `tests/run_scan_shift.sh` |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 27 |
-| Top global routing | no overflow (21.4% of resources) | run 27 |
-| Top detailed routing, DRC, LVS, routing check | no violation after the tenth pass; sign-off's drc, lvs and routing pass | run 27 |
-| Top setup at SS, 1.0 GHz | **-84.6 ps** (func and mbist, 101 endpoints), outputs -68.4 ps | top sign-off, run 27 |
-| Top hold at FF | **-10.1 ps** (15 endpoints) | same |
-| Top slew, port buffers | **905 pins over at SS** (the tck root, 845 ps), **514 ports without a buffer** | same |
-| Top port skew at SS, at most 50 ps | **50.5 ps** | same |
-| Top clock-pin slew at TT, at most 60 ps | **149.3 ps** (tck tree) | same |
-| Top static drop, 2.1% a rail | **VDD 13.3%, VSS 11.4%** | same |
-| Flat timing across both levels | **setup -84.6 ps, hold -10.1 ps** (the top's own paths); across the slice boundary +3.9 and +6.6 ps | `tests/run_flat_timing.sh`, run 27 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (final netlists, runs 24 and 29) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 29 |
+| Top global routing | no overflow (21.2% of resources) | run 29 |
+| Top detailed routing, DRC, LVS, routing check | no violation after the fourteenth pass; sign-off's drc, lvs and routing pass | run 29 |
+| Top setup at SS, 1.0 GHz | **-53.4 ps** (func and mbist, 167 endpoints), outputs +84.1 ps | top sign-off, run 29 |
+| Top hold at FF | **-41.8 ps** (8 endpoints) | same |
+| Top slew, port buffers | **134 pins over at SS** (worst 377 ps), **512 `pt_in` ports without a buffer** | same |
+| Top port skew at SS, at most 50 ps | **99.9 ps** (56 of 2,642 port registers) | same |
+| Top clock-pin slew at TT, at most 60 ps | **162.6 ps** (10 pins of the clk tree) | same |
+| Top static drop, 2.1% a rail | **VDD 8.8%, VSS 7.2%** with sign-off's point loads at the slices' strap centres; **VDD 9.4%, VSS 3.1%** with the slices' power spread over them | same, and `tests/run_own_ir.sh` on run 29 |
+| Flat timing across both levels | **setup -53.4 ps, hold -40.1 ps** (the top's own paths); across the slice boundary **setup -7.5 ps** (mbist) and hold +8.8 ps | `tests/run_flat_timing.sh`, run 29 |
 | SLVT share, at most 35% of cells | 0% slice, 0% top (final) | `tests/vt_share.tcl` |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 24. The top is routed to GDS but not signed off:
-`signoff run signoff/sge_top.toml` gives SIGNOFF FAIL on run 27, with 24
-checks passing and five failing. The RTL is frozen at commit `19bd59d`; a
-later change to it needs a reason from a report, a review or a failing
-test.
+SIGNOFF PASS on run 24, and again on this session's rebuilt slice GDS. The
+top is routed to GDS but not signed off: `signoff run
+signoff/sge_top.toml` on run 29 gives 24 checks passing and ir, slack,
+clocks and electrical open. Its sdc check passed every item and failed
+only on its pending row, which this commit removes
+(`runs/top_second_route.rst`). The RTL is
+frozen at commit `19bd59d`. A later change to it needs a reason from a
+report, a review or a failing test, and the one since, the output FIFO's
+read select in nine copies, has run 27's sign-off slack report as its
+reason.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), design review table with
@@ -84,38 +89,45 @@ Closed:
   checks passing. Its clock tree is held to M4 to M6 in routing, which
   brought the port skew from 70.0 to 39.4 ps, and its `pt_in` hold budget
   carries the top's derating (`runs/slice_clock_layers.rst`). Its hold at
-  FF is left with only 1.3 ps, and flat timing finds no slice path or
-  boundary path short.
-- The top's routing (run 27): detailed routing converges once the rail
-  vias of the funnel below `u_slice0` are taken out
-  (`runs/top_routing_hotspot.rst`), and sign-off's drc, lvs, routing,
-  parasitics, grid, power, gatesim, equiv, rtl, crossings, structure,
-  bench, coverage and mutants checks pass on it
-  (`runs/top_first_signoff.rst`).
+  FF is left with only 1.3 ps.
+- The top's routing (run 29): no overflow at global routing and no
+  violation after detailed routing's fourteenth pass. Sign-off's drc, lvs,
+  routing, parasitics, grid, power, gatesim, equiv, rtl, crossings,
+  structure, sdc, bench, coverage and mutants checks pass on it.
+- The test access port's delays count from the mean arrival of `tck`, the
+  `tck` tree is fed from its port through repeaters, and every `scan_out`
+  port has a buffer (run 29).
+- The project's floorplan check holds the tag tables to the plan's place
+  above the spine band, and all its rules pass on run 29's placed top.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's drop: 13.3% on VDD and 11.4% on VSS against 2.1%, nearly all
-  of it the slices' current through the top's grid. Where it is lost
-  between the bumps and the slices' pins has not been traced.
-- The top's timing: setup -84.6 ps on the output FIFO's read select into
-  the link registers, outputs -68.4 ps, hold -10.1 ps; flat timing gives
-  the same paths. An ECO on the routed database was stopped in its
-  incremental global routing, and the top has no ECO stage yet.
-- The top's slew and clocks: the `tck` root buffer stands 400 um from its
-  port (845 ps of slew, and 149 ps at 28 clock pins of that tree), and the
-  port skew is 50.5 ps against 50.
+- The top's drop. Sign-off's figure (8.8% VDD, 7.2% VSS, run 29) comes
+  from the slices' power taken in at the centres of their supply straps,
+  which is a fault of the command's model, listed as a 'tool:' row. The
+  project's own check (`tests/run_own_ir.sh`) spreads that power over the
+  slices and stands in for it: 9.4% on VDD at the east end of `u_slice3`,
+  86 um beyond the last VDD bump column, and 3.1% on VSS, against 2.1%
+  (run 27: 15.8% and 5.1%, before M8 was widened). The plan derives the
+  drop from the spread on M8, and where the bump columns fall against the
+  die's edges is the next change.
+- The top's timing (run 29): setup -53.4 ps, on a copy of the output
+  FIFO's read select into the link registers, and hold -41.8 ps on
+  `cmd_data` into `u_cmd/push_data`. Both registers are clocked far from
+  the tree's mean: the west block's tree, aligned on the placement
+  estimate, spreads by up to 100 ps after routing, which also gives a port
+  skew of 99.9 ps against 50. The top has no ECO stage yet: a trial on run
+  29's routed database repaired hold to +10.7 ps on its own view, but its
+  incremental global routing stalled, as run 28's had.
+- Slew: 134 pins over the limit at SS (worst 377 ps, output buffers), and
+  clock-pin slew at TT of 162.6 ps on 10 pins of the clk tree.
 - Port buffers: the 512 `pt_in` ports go straight into the slices, which
-  are flush with the north edge, and `scan_out[0]` and `scan_out[1]` are
-  driven by flops. The final stage raises the `pt_in` ports two rows above
-  the slices and wires them down, because extraction and sign-off's
-  parasitics check fail on a port that lies on a slice pin. Rows for the
-  buffers above the slices are the planned fix, with the grid, in a new
-  floorplan.
-- The test access port's port delays are set against the `tck` edge
-  instead of its mean arrival (sign-off's sdc check).
-- The project's floorplan check fails on the top: its rule still wants
-  the tag tables on the south edge, where the plan now puts them just
-  above the spine band (since run 18).
+  are flush with the north edge. The final stage raises the `pt_in` ports
+  two rows above the slices and wires them down, because extraction and
+  sign-off's parasitics check fail on a port that lies on a slice pin.
+  Rows for the buffers above the slices are the planned fix.
+- Flat timing across both levels (run 29) finds the top's own misses and
+  one across the slice boundary: the spine lane's BIST select into bank 7
+  of `u_slice0`, 7.5 ps short at SS in `mbist` (run 27: +3.9 ps).
 - The top's crossings and structure checks list the test access reset and
   the scan data in the functional modes with reasons, which the command
   does not verify.
