@@ -136,8 +136,8 @@ $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/
   $(eval ROUTE_ARGS_$(level) := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/$(level)/global_route.tcl))
 ROUTE_INPUTS_sge_top += flow/sge_top/route_post.tcl
 ROUTE_ARGS_sge_top += POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
-ECO_INPUTS_sge_top := flow/sge_top/port_wires.tcl
-FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl flow/sge_top/port_wires.tcl
+ECO_INPUTS_sge_top := flow/sge_top/global_route.tcl
+FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl
 FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 
 $(eval $(call level_rules,sge_slice))

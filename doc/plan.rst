@@ -280,10 +280,14 @@ Clocks, resets and modes
 
 The top's tree is built in regions. The west block and each spine lane have
 a root of their own, and the tree builder makes one tree below each root and
-below each clock gate. The trunk runs from the ``clk`` pin east in BUFx24
+below each clock gate. A register or gate that placement puts in the band
+under a slice joins that slice's lane region, so that no region spans more
+than about 150 um. The trunk runs from the ``clk`` pin east in BUFx24
 repeaters at most 140 um apart, and under each slice a branch buffer feeds
-both the lane root and the slice's tap. A gate with more than 64 registers
-is cloned first, so that every gated tree is two levels deep. The tree
+both the lane root and the slice's tap. The west root is fed from the
+trunk's first repeater through a repeater of its own. A gate with more than
+64 registers, or with registers spread over more than 50 um, is cloned
+first, so that every gated tree is two levels deep and compact. The tree
 script then pads each gate's clock pin and the free registers' branch until
 all registers of a region meet its latest gated group, pads the lane or the
 slice tap until lane and slice registers line up, and pads each branch and
@@ -339,21 +343,26 @@ Floorplan
        gather and unskew, the output register and the pass-through register
        sit in the south half, next to the south pins.
    * - ``sge_top``
-     - 656.0 x 101.5
+     - 656.0 x 104.8
      - The west block (150.3 um wide, the full height) with the descriptor
        queue in its north-west corner and the two tag tables at its east
        end, just above the spine band, so that the band's lower half is
-       open on every layer. The four slices stand in one row flush with the north
-       edge at a pitch of 127.9 um, so the plain channels between them are
-       5.8 um. The spine band (43.2 um) runs under the slices, and each
-       spine lane is fenced in the upper half of the band under its slice.
+       open on every layer. The four slices stand in one row at a pitch of
+       127.9 um, so the plain channels between them are 5.8 um. Above them
+       a strip of 12 cell rows (3.24 um) along the north edge holds the
+       buffers of the ``pt_in`` ports. The spine band (43.2 um) runs under
+       the slices, and each spine lane is fenced in the upper half of the
+       band under its slice.
 
 * Slice pins: ``pt_in`` on the north edge, every other pin on the south edge.
   The pass-through crosses the bank row on M5, and the write broadcast runs
   along it on M6.
 * Engine pins: ``pt_in`` on the north edge above each slice, ``pt_out`` on the
   south edge below it, and every other pin on the south edge of the west
-  block and the spine's west end.
+  block and the spine's west end. A ``pt_in`` port, its buffer in the strip
+  and the slice pin below share one M5 track. Over each slice's pin band the
+  core grid's M5 straps are left out of the strip, since a strap pair is as
+  wide as the gap between two pins.
 * Layers: the slice routes on M2 to M6 and its supply pins are its M6
   straps. The top routes signals up to M7, and M8 and M9 carry power only.
 
@@ -402,8 +411,10 @@ capturing clock, so the top's hold check on ``pt_in`` carries 5% of
 derating on each side of the top's tree. At FF that is about 460 ps to the
 reference register and 365 ps to the slice's clock pin (run 21's tree),
 which costs 41 ps, and the slices of run 17 missed it by 13 ps.
-The top has no rows near its north edge to add that delay, so the slice
-takes ``pt_in`` with a minimum input delay of -60 ps and adds it inside. At
+The top had no rows near its north edge to add that delay, so the slice
+takes ``pt_in`` with a minimum input delay of -60 ps and adds it inside.
+The strip added in run 30 holds only the port buffers, and the slice's
+budget stays as it is. At
 SS the top needs 66 ps, and the same cells give well over twice their FF
 delay there. A first try at -80 ps (run 20) put 13 buffers and long wires
 on the path and broke its setup by 214 ps.

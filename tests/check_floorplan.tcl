@@ -174,10 +174,11 @@ if {$level eq "sge_slice"} {
 }
 
 if {$level eq "sge_top"} {
-  # Slices in one row flush with the north edge, plain channels of at most
-  # 12 um, the descriptor queue mirrored so that its pins face east. The tag
-  # tables stand side by side in R0, pins facing west, at the east end of the
-  # west block and just above the spine band under the slices.
+  # Slices in one row under a strip of cell rows along the north edge (for
+  # the pt_in port buffers), plain channels of at most 12 um, the descriptor
+  # queue mirrored so that its pins face east. The tag tables stand side by
+  # side in R0, pins facing west, at the east end of the west block and just
+  # above the spine band under the slices.
   set slices {}
   set queues {}
   set tables {}
@@ -240,8 +241,21 @@ if {$level eq "sge_top"} {
   set problems {}
   foreach slice $slices {
     lassign $slice x0 x1 y1 orient
-    if {$y1 != [$die yMax] || $orient ne "R0"} {
-      lappend problems "slice at [um $x0] not flush north in R0"
+    if {$y1 != [lindex $slices 0 2] || $orient ne "R0"} {
+      lappend problems "slice at [um $x0] out of the row or not in R0"
+    }
+    # u_slice3 reaches the east edge of the die, past the core.
+    set row_x0 [expr {max($x0, [$core xMin])}]
+    set row_x1 [expr {min($x1, [$core xMax])}]
+    set strip_rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $y1 && [$box xMin] <= $row_x0 && [$box xMax] >= $row_x1} {
+        incr strip_rows
+      }
+    }
+    if {!$strip_rows} {
+      lappend problems "slice at [um $x0] without a row above it"
     }
   }
   for {set index 1} {$index < [llength $slices]} {incr index} {

@@ -20,12 +20,29 @@ export ADDITIONAL_GDS = $(SGE_BUILD)/sge_slice/results/asap7/sge_slice/base/6_fi
 
 # FLOORPLAN
 # West block 150.3 um wide, then four slices at a pitch of 127.9 um (plain
-# channels of 5.83 um), flush with the north edge over a 43.2 um spine band.
-# The core is inset by a site and a row, so that the rails end inside the die.
+# channels of 5.83 um) over a 43.2 um spine band, and a strip of 12 rows
+# (3.24 um) between the slices and the north edge for the pt_in port
+# buffers. The core is inset by a site and a row, so that the rails end
+# inside the die.
+#
+# The strip's rows, from the north edge down:
+# - 1 row of core inset.
+# - 7 rows for cells, 102.60 to 104.49 um. A slice's 128 pt_in pins lie
+#   0.384 um apart in a band of 48.5 um, and 128 BUFx2 (0.27 um) fill 71%
+#   of one row of that band, so two rows hold them at about 36% with the
+#   tap cells. The other five leave room for hold cells on the same nets
+#   and take the core grid's M6 pair at 103.24 to 103.91 um, the strip's
+#   only tie from its M5 straps and rails to the grid.
+# - 4 rows of the 1 um row halo above the slices.
+# A port, its buffer and the slice pin share one M5 track, port net above
+# the buffer and slice net below it, and pins 8 tracks apart leave room
+# for the jogs to the buffer's pins. Over the pin bands the grid's M5
+# straps are left out of the strip (pdn_post.tcl), since a strap pair is
+# as wide as the gap between two pins.
 export SGE_WEST_WIDTH = 150.336
 export SGE_SLICE_PITCH = 127.872
-export DIE_AREA = 0 0 655.992 101.520
-export CORE_AREA = 0.216 0.270 655.776 101.250
+export DIE_AREA = 0 0 655.992 104.760
+export CORE_AREA = 0.216 0.270 655.776 104.490
 # Rows are cut 2.7 um from every macro, so that no row is left in the
 # 5.83 um channels between the slices.
 export MACRO_ROWS_HALO_X = 2.7

@@ -104,14 +104,18 @@ dict for {inst_name pin_names} $srams {
 # pin through a tap and the root of its spine lane, so that the two share
 # the trunk and the branch's padding. The port drives the first repeater
 # alone, since the port's driver is weak, and the west block's root hangs
-# on that repeater.
+# on that repeater through a repeater of its own halfway to the root.
 set port_box [[$block findBTerm clk] getBBox]
 set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set trunk_y 18.0
 set trunk [clock_buffer clkbuf_trunk_0 [expr {$x + 2.0}] 2.0 $port_net BUFx24_ASAP7_75t_L]
-set west_input [[$block findInst clkbuf_west_root] findITerm A]
+set west_root [$block findInst clkbuf_west_root]
+lassign [$west_root getLocation] root_x root_y
+set west_feed [clock_buffer clkbuf_west_feed [expr {($x + 2.0 + $root_x / double($dbu)) / 2}] \
+  [expr {(2.0 + $root_y / double($dbu)) / 2}] $trunk BUFx24_ASAP7_75t_L]
+set west_input [$west_root findITerm A]
 $west_input disconnect
-$west_input connect $trunk
+$west_input connect $west_feed
 set stage 0
 set taps {}
 foreach name [lsort $::slice_clock_pins] {
@@ -299,22 +303,14 @@ foreach region $regions {
 # POST-TREE REPAIR
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is read again before repair. ORFS has unset
-# SDC_FILE by now. The kit's hold cells are freed for this repair and the
-# cap on added buffers is raised, since with BUFx2 alone the repair stopped
-# at the stock cap (RSZ-0060 after 10,777).
+# SDC_FILE by now. The cap on added buffers is raised, since with BUFx2
+# alone the hold repair stopped at the stock cap (RSZ-0060 after 10,777).
+# Setup repair clones no gates: in run 30 a clone came out as a hold cell
+# driving 24 loads at 434 ps of slew, 177 ps over the period.
 source $::env(SGE_BUILD)/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-
-# Each pt_in port lies on the slice's own pin, far from any row, so a hold
-# buffer on it went to the spine band and its net crossed the slice twice
-# on M7, which the grid fills there (run 16: two or three buffers on each of
-# the 512 nets). The nets are kept as they are. At FF their hold is met by
-# 65 ps or more under the western slices and by about 10 ps under u_slice3
-# (placement estimate), which sign-off judges.
-set_dont_touch [get_nets pt_in*]
-repair_timing_helper -setup -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40 -skip_gate_cloning
 
 # HOLD DELAY CELLS
 # Every input port's hold carries 5% of derating on each side of the
@@ -323,10 +319,13 @@ repair_timing_helper -setup -max_buffer_percent 40
 # and run 18 packed 2,870 of them at 91% beside the completion pins, where
 # detailed routing left 13,000 violations. The hold pass may use only
 # HB4xp67 (30 ps at FF), so that each port needs two or three.
-set buffers [get_lib_cells {*/BUF* */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_L]
+set buffers [get_lib_cells */BUF*]
+unset_dont_use $hold_cells
 set_dont_use $buffers
 repair_timing_helper -hold -max_buffer_percent 40
 unset_dont_use $buffers
+set_dont_use $hold_cells
 
 # SPINE FENCES
 foreach fence $::spine_fences {

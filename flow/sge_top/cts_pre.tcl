@@ -60,8 +60,11 @@ utl::info FLW 977 "[llength $::spine_fences] spine fences lifted for the tree"
 # setup that early. Each gate with more than 64 registers is cloned until
 # every copy drives at most 64 registers of one area, with the same clock,
 # enable and test enable, so that every gated tree is two levels deep.
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+# A group is also split while it spans more than 50 um. In run 29 one of
+# the drain's gated trees reached registers 196 um apart on a single
+# BUFx12, and their clock pins saw 163 ps of slew at TT.
+proc split_sinks {iterms limit span} {
+  if {[llength $iterms] < 2} {
     return [list $iterms]
   }
   set xs {}
@@ -75,14 +78,17 @@ proc split_sinks {iterms limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted {}
   foreach point [lsort -integer -index $axis $points] {
     lappend sorted [lindex $point 2]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set block [ord::get_db_block]
@@ -99,7 +105,7 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set groups [split_sinks $sinks 64]
+  set groups [split_sinks $sinks 64 [expr {50 * [$block getDbUnitsPerMicron]}]]
   if {[llength $groups] > 1} {
     set sum_x 0
     set sum_y 0
@@ -145,14 +151,26 @@ utl::info FLW 984 "$clones clock gate clones added"
 # skew at FF missed hold on 3,443 endpoints. The west block and each spine
 # lane get a root of their own instead. The lanes are fed from a trunk
 # along the spine in cts.tcl, which also lines the regions up.
+# Placement spreads much of the west block's logic east along the band, and
+# in run 29 the west tree followed it to x = 470 um on nets of up to 209 um
+# with one BUFx12 each, which put 130 ps of wire and 270 ps of slew in front
+# of some output FIFO registers and left them 100 ps late. A sink in the band
+# under a slice now joins that slice's lane region, so the west tree stays
+# within the west block.
 source $::env(SGE_ROOT)/flow/common/gates.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk] getNet]
+set west_edge [expr {round($::env(SGE_WEST_WIDTH) * $dbu)}]
+set slice_pitch [expr {$::env(SGE_SLICE_PITCH) * $dbu}]
 set regions [dict create]
 foreach iterm [$port_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[regexp {^u_spine([0-3])/} $name -> index]} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[regexp {^u_spine([0-3])/} [$inst getName] -> index]} {
+    dict lappend regions lane$index $iterm
+  } elseif {$x >= $west_edge} {
+    set index [expr {min(3, int(($x - $west_edge) / $slice_pitch))}]
     dict lappend regions lane$index $iterm
   } else {
     dict lappend regions west $iterm

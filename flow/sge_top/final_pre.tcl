@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] port_wires.tcl]
+set block [ord::get_db_block]
 
 # RAIL PADS IN THE FUNNEL
 # pdn_post.tcl takes out the rail via stacks of the funnel's two strap

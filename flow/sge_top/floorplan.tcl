@@ -25,9 +25,11 @@ proc insts_of {master_name} {
 }
 
 # SLICES
-# One row flush with the north edge, east of the west block. A slice
-# origin is a multiple of 1.728 um in x and 8.64 um in y, which keeps its
-# cell rows (0.054 x 0.27 um) and its M1 to M7 tracks on the top's grid.
+# One row east of the west block, right below the port buffer strip of 12
+# rows along the north edge (sized with DIE_AREA). A slice origin is a
+# multiple of 1.728 um in x and 8.64 um in y, which keeps its cell rows
+# (0.054 x 0.27 um) and its M1 to M7 tracks on the top's grid.
+set strip_height [expr {12 * 0.27}]
 set west_width $::env(SGE_WEST_WIDTH)
 set slice_pitch $::env(SGE_SLICE_PITCH)
 set slices [insts_of sge_slice]
@@ -37,7 +39,10 @@ if {[llength $slices] != 4} {
 set slice_master [[lindex $slices 0 1] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set spine_height [expr {$height - $slice_height}]
+set spine_height [expr {$height - $strip_height - $slice_height}]
+if {abs($spine_height / 8.64 - round($spine_height / 8.64)) > 1e-6} {
+  utl::error FLW 942 [format "slice row at %.3f um is off the 8.64 um grid" $spine_height]
+}
 set slice_x {}
 foreach entry $slices {
   lassign $entry name inst
@@ -47,7 +52,7 @@ foreach entry $slices {
   lappend slice_x $x
 }
 set channel [expr {$slice_pitch - $slice_width}]
-puts [format "spine band %.2f um, channels %.3f um" $spine_height $channel]
+puts [format "spine band %.2f um, channels %.3f um, buffer strip %.2f um" $spine_height $channel $strip_height]
 
 # SRAMS
 # The descriptor queue sits in the north-west corner, mirrored so that its
@@ -77,11 +82,11 @@ foreach entry $tables {
 }
 
 # PINS
-# The pass-through bus enters above each slice and leaves below it, on the
-# same M5 tracks as the slice's own pt_in and pt_out pins. Every other pin
-# is on the south edge of the west block and the spine's west end, which
-# runs under u_slice0 up to its pass-through band. The clock enters at the
-# west end, where the spine's trunk starts.
+# The pass-through bus enters on the north edge above each slice and
+# leaves below it, on the same M5 tracks as the slice's own pt_in and
+# pt_out pins. Every other pin is on the south edge of the west block and
+# the spine's west end, which runs under u_slice0 up to its pass-through
+# band. The clock enters at the west end, where the spine's trunk starts.
 set slice0 [lindex $slices 0 1]
 foreach entry $slices {
   lassign $entry name inst

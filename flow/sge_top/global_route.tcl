@@ -13,3 +13,7 @@ set_global_routing_layer_adjustment M2-M7 0.10
 # the tree was built for M5 wires (cts_pre.tcl), so the trunk and the tree
 # are held to M4 and up here.
 set_routing_layers -clock M4-M7
+
+# REPAIR
+# The stage's setup repair clones no gates, as in the tree stage (cts.tcl).
+set ::env(SKIP_GATE_CLONING) 1

@@ -13,31 +13,47 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Bumps stand on a 50 um grid, in columns that alternate between VDD and
 # VSS. Each column lands on a group of M9 straps of its net, so each net has
 # a group every 100 um. M8 is the only layer that carries current across,
-# up to 50 um from a column of the same net, and in run 27 that spread gave
-# 22 mV at the top's own cells midway between the columns. M8 is therefore
-# filled to 63%, with 1.7 um straps alternating between the nets every
-# 2.7 um (the deck's 1.0 um spacing for wide straps, and no double cuts
-# below 1.805 um). M5 to M7 feed the top's own cells in the west block and
-# the spine band. The M9 straps are the top's supply pins.
+# up to 50 um from a column of the same net. It is filled to 67%, with
+# 2.0 um straps alternating between the nets every 3.0 um, the deck's
+# widest M8 at its 1.0 um spacing for wide straps. Above 1.805 um every via
+# to M8 needs two cuts, which pdngen's arrays have. M5 to M7 feed the top's
+# own cells in the west block, the spine band and the port buffer strip.
+# The straps are offset so that the strip holds a VSS strap alone, because
+# a VDD strap there would have no M7 below it to land on (PDN-0179). The M9
+# straps are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
 
 # The deck allows M9 no wider than 2 um, so each bump column lands on six
 # 1.6 um straps at a pitch of 3.3 um, 18.1 um across and centred under the
 # column. pdngen drops straps that another stripe command puts this close,
-# so each group is one command. Columns stop 20 um short of the east edge.
+# so each group is one command. The columns span the die and are centred on
+# it, so each net has a column within about 53 um of either edge (86 um of
+# cantilever on VDD in run 29). The groups of the end columns would cross
+# the die edge, and keep only their straps that lie wholly inside it.
 set block [ord::get_db_block]
-set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
-foreach {net first} {VSS 20.0 VDD 70.0} {
-  for {set column $first} {$column < $die_width - 20.0} {set column [expr {$column + 100.0}]} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 3.3 -number_of_straps 6 -nets $net \
-      -offset [expr {$column - 2.5 * 3.3}]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set bump_pitch 50.0
+set columns [expr {int($die_width / $bump_pitch) + 1}]
+set first [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+for {set column 0} {$column < $columns} {incr column} {
+  set centre [expr {$first + $column * $bump_pitch}]
+  set straps {}
+  for {set strap 0} {$strap < 6} {incr strap} {
+    set x [expr {$centre + ($strap - 2.5) * 3.3}]
+    if {$x - 0.8 >= 0.0 && $x + 0.8 <= $die_width} {
+      lappend straps $x
+    }
   }
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 3.3 -number_of_straps [llength $straps] \
+    -nets [expr {$column % 2 ? "VDD" : "VSS"}] -offset [expr {[lindex $straps 0] - $core_x}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -41,3 +41,52 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 952 [format "rail vias: %d removed between x %.1f and %.1f um, below %.1f um" $removed \
   [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$slice_y / double($dbu)}]]
+
+# STRAPS OVER THE PASS-THROUGH PINS
+# The pt_in ports stand above the slice pins, 0.384 um apart, and a strap
+# pair of M5 fills the 0.36 um between two of them, so in the buffer strip
+# the core grid's M5 straps would short to ports and block the nets' own
+# tracks. Over each slice's pin band they are taken out of the strip with
+# their via stacks and pads. The rails there are fed from the straps on
+# either side of the band and from the M6 pair that crosses the strip.
+set margin [expr {round(0.5 * $dbu)}]
+set removed 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "sge_slice"} {
+    continue
+  }
+  set slice_top [[$slice getBBox] yMax]
+  lassign [$slice getLocation] origin_x origin_y
+  set band_x0 [[$slice getBBox] xMax]
+  set band_x1 [[$slice getBBox] xMin]
+  foreach mterm [[$slice getMaster] getMTerms] {
+    if {[string match {pt_in\[*} [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set band_x0 [expr {min($band_x0, $origin_x + [$box xMin] - $margin)}]
+      set band_x1 [expr {max($band_x1, $origin_x + [$box xMax] + $margin)}]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMin] < $slice_top || [$box xMax] <= $band_x0 || [$box xMin] >= $band_x1} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+          set drop [expr {$layer in {M2 M3 M4 M5}}]
+        } else {
+          set drop [expr {[[$box getTechLayer] getName] in {M3 M4 M5}}]
+        }
+        if {$drop} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  utl::info FLW 953 [format "%s: strip straps and vias over x %.1f to %.1f um removed" \
+    [$slice getName] [expr {$band_x0 / double($dbu)}] [expr {$band_x1 / double($dbu)}]]
+}
+utl::info FLW 954 "strip: $removed supply shapes removed over the pass-through pins"

@@ -1,24 +1,4 @@
-# PASS-THROUGH PORT BUFFERS
-# Each pt_in port sits on the north edge right above its slice pin, so the
-# buffer that buffer_ports put on it lies on the slice, with no row within
-# reach. The slice buffers its own input, so the top's buffer is removed.
 set block [ord::get_db_block]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match pt_in* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend port_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
-}
-utl::info FLW 960 "[llength $port_buffers] pt_in port buffers removed"
 
 source $::env(SGE_ROOT)/flow/scan/stitch.tcl
 
@@ -69,6 +49,9 @@ foreach tail_name $::env(SGE_SCAN_TAILS) {
 # only some of them. Each port gets a buffer of its own. The port's net is
 # kept, so that the later repairs cannot take the buffer out; kept on the
 # buffer itself, it stopped repair_design from buffering the flop's net.
+# The stitching edits the netlist behind the estimator's back, so the
+# parasitics are estimated again first, or insert_buffer stops on EST-0104.
+estimate_parasitics -placement
 foreach tail_name $::env(SGE_SCAN_TAILS) {
   set net [[$block findBTerm $tail_name] getNet]
   set driver ""
