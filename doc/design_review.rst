@@ -170,8 +170,9 @@ Findings
        27), gives 13.3% on VDD and 11.4% on VSS against 2.1%, at point
        loads where sign-off puts each slice's power; with that power spread
        over the slices (``tests/run_own_ir.sh``) the top gives 15.8% on VDD
-       at the east end of ``u_slice3`` and 5.1% on VSS, and 9.4% and 3.1%
-       with M8 widened (run 29, see R3.1)
+       at the east end of ``u_slice3`` and 5.1% on VSS, 9.4% and 3.1%
+       with M8 widened (run 29), and 3.5% and 3.2% with the bump columns
+       centred (run 31, see R3.1)
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes
@@ -262,11 +263,15 @@ Findings
        110.8 mV with the slices' power spread).
      - high
      - M8 widened to 63% of the layer (run 29), which cut the drop by 40%.
-       Not yet fixed: the columns against the die's edges (14 columns need
-       a die 668 um wide), without which the top's 2.1% cannot be met.
+       From run 31, 14 columns centred on the die with the end groups
+       clipped to it, so each net has a column within 53 um of either
+       edge, and M8 at 2.0 um every 3.0 um, the deck's widest. The third
+       attempt still misses 2.1%: the rest is the spread on M8 across the
+       bank rows midway between columns, and the rails of the port buffer
+       strip over the pin bands, where the M5 straps are left out.
      - ``tests/run_own_ir.sh`` on the final top, then sign-off's ir
-     - open: 9.4% on VDD at the east end of ``u_slice3``, 3.1% on VSS
-       (run 29)
+     - open: 3.5% on VDD (a ``pt_in`` buffer in the strip), 3.2% on VSS
+       at the east end of ``u_slice3`` (run 31; run 29: 9.4% and 3.1%)
    * - M1
      - A slot freed when its drain starts is taken by the next tile while its
        lines are still unread. With ``smem_ready`` at 0 the drain stalls, and

@@ -461,17 +461,28 @@ Power
 * Each bump is modelled as a source spread over its landing pad on its M9
   strap, not as a single point.
 * M8 is the only layer that carries the top's current across, from a bump
-  column to points up to 50 um away, and 86 um at the east end of
-  ``u_slice3``, which lies beyond the last VDD column (570 um). Each net
-  carries about 0.8 mA per um of engine width. With M8 at 0.40 ohm/sq (the
-  value sign-off reads for the kit) over a fraction f of the 101.5 um die
-  height, the drop midway between two columns is about
-  0.8 mA/um x 0.40 ohm / (f x 101.5 um) x (50 um)^2 / 2, which is 27 mV at
-  f = 0.15 (runs up to 27) and 13 mV at f = 0.31 (run 29, 1.7 um straps
-  every 2.7 um, the widest that the deck's spacing allows). The east end
-  takes three times the midway figure. Against the top's 2.1% (14.7 mV),
-  M8 alone cannot carry the current, so the bump plan itself (where the
-  columns fall against the die's edges) is the next lever.
+  column to points up to 50 um away. Each net carries about 0.8 mA per um
+  of engine width. With M8 at 0.40 ohm/sq (the value sign-off reads for the
+  kit) over a fraction f of the die height, the drop midway between two
+  columns of one net is about
+  0.8 mA/um x 0.40 ohm / (f x 104.8 um) x (50 um)^2 / 2, which is 27 mV at
+  f = 0.15 (runs up to 27), 13 mV at f = 0.31 (run 29) and 11.5 mV at
+  f = 0.33 (from run 31, 2.0 um straps every 3.0 um, the deck's widest M8).
+* Up to run 29 the 13 columns started 20 um from the west edge, so VDD's
+  last column (570 um) left 86 um of the die beyond it, where the drop
+  reached three times the midway figure. From run 31 the array has 14
+  columns centred on the die, starting with VSS in the west, so that each
+  net has a column within 53 um of either edge. The end columns' strap
+  groups would cross the die's edges and keep only the straps inside it,
+  and their bumps are fed through those alone. On run 29's placement this
+  took the own check from 9.4% to 2.9% on VDD, with VSS at 3.4% (it was
+  3.1%), and the figures of run 31 are in its run record.
+* The three attempts on the top's grid (M8 at 15%, then 63%, then 67% with
+  the columns centred) all miss the top's 2.1% (14.7 mV). The remaining
+  drop is the spread on M8 across the bank row of each slice, midway
+  between columns, and M8 is already at the deck's widest. Within this
+  architecture, where M8 alone carries current across, the share is not
+  met, and the miss stands in the pending list with its figure.
 * The slice has M1 and M2 rails and M5 and M6 straps, sized together with
   the pass-through and steering tracks.
 * For the analysis each 128 x 64 macro draws 2.5 mW and the 64 x 256 macro

@@ -11,7 +11,8 @@ ECO's extracted view before its repair. The top's figures of runs 18 to 26
 are the flow's view at global routing, with the scan enables free (for
 runs 25 and 26 the TNS is the route step's repair log's endpoint total), and the
 DRC column gives detailed routing's violation count. Run 27's figures are
-sign-off's, and its DRC column gives sign-off's drc check, as do run 29's.
+sign-off's, and its DRC column gives sign-off's drc check, as do those of
+runs 29 and 31. Run 30's are the flow's view at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,23 @@ sign-off's, and its DRC column gives sign-off's drc check, as do run 29's.
      - 0 (sign-off)
      - 9,793
      - top_second_route
+   * - 30
+     - sge_top
+     - from synthesis with the clock regions split by place, the pt_in buffer strip and 14 bump columns: no overflow at global routing, stopped in detailed routing, because a gate cloned as a hold cell drove 24 loads
+     - -177.2
+     - -3,424
+     - -23.6
+     - 0
+     - n/a
+     - n/a
+     - top_third_route
+   * - 31
+     - sge_top
+     - run 30 with no gate cloning in the tree and route stages' repairs: no overflow at global routing, no violation after detailed routing's eighth pass (2 h 15 min), GDS; whole sign-off: slack, clocks, electrical and ir open, lvs and routing failing on one short and three router markers; own IR check 3.5% (VDD) and 3.2% (VSS); ECO stage stopped in detailed routing
+     - -22.3
+     - -148
+     - -6.5
+     - 0
+     - 1 short, 1 marker (sign-off)
+     - 9,672
+     - top_third_route

@@ -15,19 +15,20 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 102.1 um), run 29: the west block with the
-descriptor queue and the tag tables, the four slices along the north edge,
-and the spine band below them. It is routed to GDS but not signed off.
+The routed top (656.0 x 104.8 um), run 31: the west block with the
+descriptor queue and the tag tables, the four slices under the strip of
+``pt_in`` port buffers along the north edge, and the spine band below
+them. It is routed to GDS but not signed off.
 
 ## Targets and results
 
 The slice's figures, its bench, coverage and mutants included, come from
 its full sign-off of run 24 (SIGNOFF PASS), on the build of commit
-`a8838df`, run again with the same figures on the build of this commit.
-The top's figures come from its whole sign-off of run 29, on the build of
-commit `3fa880e` (`signoff run signoff/sge_top.toml --record`), and its
-routing figures from run 29. The run records
-are in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
+`a8838df`, run again with the same figures on a later build. The top's
+figures come from its whole sign-off of run 31, on the build of commit
+`184b3ff` (`signoff run signoff/sge_top.toml --record`, final stage with
+`ECO=0`), and its routing figures from run 31. The run records are in
+`runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -47,28 +48,28 @@ are in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Slice static drop, 0.3% a rail | 0.22% | same |
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | slice sign-off, run 24 |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (final netlists, runs 24 and 29) | `tests/run_scan_shift.sh` |
-| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 29 |
-| Top global routing | no overflow (21.2% of resources) | run 29 |
-| Top detailed routing, DRC, LVS, routing check | no violation after the fourteenth pass; sign-off's drc, lvs and routing pass | run 29 |
-| Top setup at SS, 1.0 GHz | **-53.4 ps** (func and mbist, 167 endpoints), outputs +84.1 ps | top sign-off, run 29 |
-| Top hold at FF | **-41.8 ps** (8 endpoints) | same |
-| Top slew, port buffers | **134 pins over at SS** (worst 377 ps), **512 `pt_in` ports without a buffer** | same |
-| Top port skew at SS, at most 50 ps | **99.9 ps** (56 of 2,642 port registers) | same |
-| Top clock-pin slew at TT, at most 60 ps | **162.6 ps** (10 pins of the clk tree) | same |
-| Top static drop, 2.1% a rail | **VDD 8.8%, VSS 7.2%** with sign-off's point loads at the slices' strap centres; **VDD 9.4%, VSS 3.1%** with the slices' power spread over them | same, and `tests/run_own_ir.sh` on run 29 |
-| Flat timing across both levels | **setup -53.4 ps, hold -40.1 ps** (the top's own paths); across the slice boundary **setup -7.5 ps** (mbist) and hold +8.8 ps | `tests/run_flat_timing.sh`, run 29 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (final netlists, runs 24 and 31) | `tests/run_scan_shift.sh` |
+| Channels between slices, at most 12 um | 5.8 um | top floorplan, run 31 |
+| Top global routing | no overflow (20.3% of resources) | run 31 |
+| Top detailed routing | no violation after the eighth pass | run 31 |
+| Top DRC, LVS, routing check | drc passes; **one short** (VDD to a scan enable branch on M4, lvs and routing) and **one corner spacing** on M3 (routing) | top sign-off, run 31 |
+| Top setup at SS, 1.0 GHz | **-22.3 ps** (func and mbist, 29 endpoints) | same |
+| Top hold at FF | **-6.5 ps** (3 endpoints) | same |
+| Top slew, port buffers | **138 pins over at SS** (worst 384.8 ps, link request outputs); every port buffered | same |
+| Top port skew at SS, at most 50 ps | 41.7 ps (no port register over) | same |
+| Top clock-pin slew at TT, at most 60 ps | clk tree within; **76.0 ps** on 10 pins of the tck tree | same |
+| Top static drop, 2.1% a rail | **VDD 8.0%, VSS 6.5%** with sign-off's point loads at the slices' strap centres; **VDD 3.5%, VSS 3.2%** with the slices' power spread over them | same, and `tests/run_own_ir.sh` on run 31 |
+| Flat timing across both levels | **setup -20.6 ps, hold -6.5 ps** (the top's own paths); across the slice boundary **setup -12.3 ps** (mbist, the spine lane's BIST select into bank 7 of `u_slice3`) and hold +17.8 ps | `tests/run_flat_timing.sh`, run 31 |
 | SLVT share, at most 35% of cells | 0% slice, 0% top (final) | `tests/vt_share.tcl` |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 24, and again on this session's rebuilt slice GDS. The
-top is routed to GDS but not signed off: `signoff run
-signoff/sge_top.toml` on run 29 gives 24 checks passing and ir, slack,
-clocks and electrical open. Its sdc check passed every item and failed
-only on its pending row, which this commit removes
-(`runs/top_second_route.rst`). The RTL is
+SIGNOFF PASS on run 24, and again on a later rebuild of its GDS. The top
+is routed to GDS but not signed off: `signoff run signoff/sge_top.toml` on
+run 31 gives 23 checks passing, ir, slack, clocks and electrical open, and
+lvs and routing failing on one short and one spacing marker that detailed
+routing's own count did not show (`runs/top_third_route.rst`). The RTL is
 frozen at commit `19bd59d`. A later change to it needs a reason from a
 report, a review or a failing test, and the one since, the output FIFO's
 read select in nine copies, has run 27's sign-off slack report as its
@@ -90,47 +91,74 @@ Closed:
   brought the port skew from 70.0 to 39.4 ps, and its `pt_in` hold budget
   carries the top's derating (`runs/slice_clock_layers.rst`). Its hold at
   FF is left with only 1.3 ps.
-- The top's routing (run 29): no overflow at global routing and no
-  violation after detailed routing's fourteenth pass. Sign-off's drc, lvs,
-  routing, parasitics, grid, power, gatesim, equiv, rtl, crossings,
-  structure, sdc, bench, coverage and mutants checks pass on it.
-- The test access port's delays count from the mean arrival of `tck`, the
-  `tck` tree is fed from its port through repeaters, and every `scan_out`
-  port has a buffer (run 29).
+- The top's routing (run 31): no overflow at global routing and no
+  violation in detailed routing's own count after its eighth pass.
+  Sign-off's drc, parasitics, grid, power, gatesim, equiv, rtl,
+  crossings, structure, sdc, constrained, exceptions, bench, coverage and
+  mutants checks pass on it.
+- The top's clock tree (run 31): the band's registers are clocked from
+  the lane under their slice, so no region spans more than about 150 um.
+  Port skew is 41.7 ps against 50 (run 29: 99.9 ps), and every clock pin
+  of the `clk` tree meets the 60 ps slew limit (run 29: 162.6 ps).
+- Every port has a buffer: the `pt_in` ports in a strip of 12 rows along
+  the north edge, the `scan_out` ports after stitching (run 31).
+- The test access port's delays count from the mean arrival of `tck`, and
+  the `tck` tree is fed from its port through repeaters.
 - The project's floorplan check holds the tag tables to the plan's place
-  above the spine band, and all its rules pass on run 29's placed top.
+  above the spine band and the slices under the strip, and all its rules
+  pass on run 31's placed top.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's drop. Sign-off's figure (8.8% VDD, 7.2% VSS, run 29) comes
-  from the slices' power taken in at the centres of their supply straps,
-  which is a fault of the command's model, listed as a 'tool:' row. The
-  project's own check (`tests/run_own_ir.sh`) spreads that power over the
-  slices and stands in for it: 9.4% on VDD at the east end of `u_slice3`,
-  86 um beyond the last VDD bump column, and 3.1% on VSS, against 2.1%
-  (run 27: 15.8% and 5.1%, before M8 was widened). The plan derives the
-  drop from the spread on M8, and where the bump columns fall against the
-  die's edges is the next change.
-- The top's timing (run 29): setup -53.4 ps, on a copy of the output
-  FIFO's read select into the link registers, and hold -41.8 ps on
-  `cmd_data` into `u_cmd/push_data`. Both registers are clocked far from
-  the tree's mean: the west block's tree, aligned on the placement
-  estimate, spreads by up to 100 ps after routing, which also gives a port
-  skew of 99.9 ps against 50. The top has no ECO stage yet: a trial on run
-  29's routed database repaired hold to +10.7 ps on its own view, but its
-  incremental global routing stalled, as run 28's had.
-- Slew: 134 pins over the limit at SS (worst 377 ps, output buffers), and
-  clock-pin slew at TT of 162.6 ps on 10 pins of the clk tree.
-- Port buffers: the 512 `pt_in` ports go straight into the slices, which
-  are flush with the north edge. The final stage raises the `pt_in` ports
-  two rows above the slices and wires them down, because extraction and
-  sign-off's parasitics check fail on a port that lies on a slice pin.
-  Rows for the buffers above the slices are the planned fix.
-- Flat timing across both levels (run 29) finds the top's own misses and
+- The top's drop, after three attempts on its grid (M8 at 15%, then 63%,
+  then 67% with the 14 bump columns centred on the die). Sign-off's figure
+  (8.0% VDD, 6.5% VSS, run 31) comes from the slices' power taken in at the
+  centres of their supply straps, which is a fault of the command's model,
+  listed as a 'tool:' row and tried again this session with the same
+  result. The project's own check (`tests/run_own_ir.sh`) spreads that
+  power over the slices and stands in for it: 3.5% on VDD at a `pt_in`
+  buffer in the strip, where the M5 straps are left out over the pin band,
+  and 3.2% on VSS at the east end of `u_slice3`, against 2.1% (run 29:
+  9.4% and 3.1%). The rest is the spread on M8, already at the deck's
+  widest, across the bank rows between columns.
+- The top's timing (run 31, `ECO=0`): setup -22.3 ps on `sts_ready` into
+  the command counters, hold -6.5 ps on three paths from the tag unit
+  into `u_spine1`. The ECO stage (`flow/sge_top/eco.tcl`) repairs against
+  the extracted wires and reroutes the changed nets globally in seconds,
+  but its detailed routing works over the whole die again (a first pass
+  of about 25 minutes on 8 threads, then more) and was stopped for time,
+  so its result is not signed off.
+- Slew: 138 pins over the limit at SS (worst 384.8 ps), the BUFx2 output
+  buffers of the link request data, whose registers sit under `u_slice0`,
+  130 um from their pins. Clock-pin slew at TT of 76.0 ps on 10 pins of
+  the `tck` tree.
+- LVS and routing: one short, VDD to a scan enable branch on M4 at
+  (259.96, 10.25) um on a rail stack's V4 landing, and one corner spacing
+  on M3 at (534.59, 41.56) um. Detailed routing ended with no violation
+  in its own count. The ECO stage's routing would redo both places.
+- Flat timing across both levels (run 31) finds the top's own misses and
   one across the slice boundary: the spine lane's BIST select into bank 7
-  of `u_slice0`, 7.5 ps short at SS in `mbist` (run 27: +3.9 ps).
+  of `u_slice3`, 12.3 ps short at SS in `mbist` (run 29: 7.5 ps at
+  `u_slice0`).
 - The top's crossings and structure checks list the test access reset and
   the scan data in the functional modes with reasons, which the command
   does not verify.
+
+Listed weaknesses:
+- Three of the top's mutants survive, all above the bars, and no test was
+  found for them, because none changes anything at the top's ports: the
+  BIST start of `u_spine1` stuck at 1 (slice 1 starts its march earlier,
+  and the top's done waits for the last slice), the clock-gate enable of
+  bank 7 in `u_slice3` stuck at 1 (its write pins change only while the
+  bank is not written), and a bit of the BIST's address decrement in
+  `u_slice2` stuck at 0 (the descending elements visit half the words and
+  end on the same ones, with no false fail). Port logs of all twelve bench
+  runs were compared on hand-made copies of each fault and match. The
+  argument for the first still rests on the drain never sending bytes its
+  own tile did not write, which the bench checks but nothing proves.
+- The slice's mutant run leaves eight survivors and meets its bar with one
+  to spare. Seven match at the ports over all runs. The eighth (bank 1's
+  read enable stuck at 1) changes `smem_data` while `smem_valid` is 0 in
+  test mode, which the interface leaves open, so no check follows from it.
 
 ## Use
 
