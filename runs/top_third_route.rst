@@ -42,10 +42,13 @@ setup was -177.2 ps at ``u_cmd/sts_data[1]``::
     24   23.4  434.1  259.7 1668.4 ^ clone28308/Y (HB4xp67_ASAP7_75t_L)
 
 The tree stage had freed the kit's hold cells before its setup repair, and
-that repair cloned a gate as an HB4xp67, which then drove 24 loads. The
-route step's repair ran its slew pass before its timing pass and never saw
-it. In run 31 the setup repairs of the tree and route stages clone no
-gates, and the hold cell is freed only for the hold pass.
+both the tree and the route stages' setup repairs cloned one gate each
+(RSZ-0049). A clone keeps its original's cell, so the HB4xp67 came from a
+hold cell that a setup repair had used, and the clone then drove 24
+loads. We did not find which of the two repairs made it. The route step's
+slew pass runs before its timing pass and never saw it. In run 31 the
+setup repairs of the tree and route stages clone no gates, and the hold
+cell is freed only for the hold pass.
 
 Buffer strip and bumps
 ----------------------

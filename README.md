@@ -134,7 +134,8 @@ Open (each stands in `signoff/pending` with its figure):
 - LVS and routing: one short, VDD to a scan enable branch on M4 at
   (259.96, 10.25) um on a rail stack's V4 landing, and one corner spacing
   on M3 at (534.59, 41.56) um. Detailed routing ended with no violation
-  in its own count. The ECO stage's routing would redo both places.
+  in its own count. The ECO stage, whose detailed routing works over the
+  whole die, has not been run to its end on them.
 - Flat timing across both levels (run 31) finds the top's own misses and
   one across the slice boundary: the spine lane's BIST select into bank 7
   of `u_slice3`, 12.3 ps short at SS in `mbist` (run 29: 7.5 ps at
@@ -166,6 +167,7 @@ Listed weaknesses:
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the model and own tests, the slice flow through global placement with its checks, and the early sign-off of both levels |
 | `make sge_slice-place`, `make sge_top-place` | The flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
+| `make sge_top-final ECO=0` | The top's final stage straight from routing, as run 31 was built; with `ECO=1` (the default) the ECO stage runs first |
 | `make model` | The Murphi protocol models (outside CI) |
 | `signoff run signoff/sge_top.toml` | Sign-off of one level |
 
