@@ -278,12 +278,14 @@ Registers
      - ``REJECTED``
      - RO
      - 0
-     - ``ERROR`` words sent, wrapping at 2^32
+     - ``ERROR`` words sent, wrapping at 2^32. A word counts from the
+       second cycle after its transfer.
    * - 0x04
      - ``DONE_COUNT``
      - RO
      - 0
-     - ``DONE`` words sent, wrapping at 2^32
+     - ``DONE`` words sent, wrapping at 2^32. A word counts from the
+       second cycle after its transfer.
    * - 0x05
      - ``STATE``
      - RO

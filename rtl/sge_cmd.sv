@@ -137,6 +137,8 @@ module sge_cmd
   logic [31:0] read_value;
   logic        done_sent;
   logic        error_sent;
+  logic        count_done;        // a DONE word left in the cycle before
+  logic        count_error;       // an ERROR word left in the cycle before
 
   always_comb begin
     read_hit = 1'b1;
@@ -191,17 +193,24 @@ module sge_cmd
       dropped <= 32'd0;
       completed <= 32'd0;
       outstanding <= 8'd0;
+      count_done <= 1'b0;
+      count_error <= 1'b0;
     end else begin
       if (leave & is_write & is_ctrl) begin
         pause <= command[64];
       end
-      if (error_sent) begin
+      // The counters count a word one cycle after it leaves, so that
+      // sts_ready, which arrives half a cycle late, meets only a register
+      // and not the counters' carry logic.
+      count_done <= done_sent;
+      count_error <= error_sent;
+      if (count_error) begin
         rejected <= rejected + 32'd1;
       end
       if (drop & (dropped != 32'hFFFF_FFFF)) begin
         dropped <= dropped + 32'd1;
       end
-      if (done_sent) begin
+      if (count_done) begin
         completed <= completed + 32'd1;
       end
       outstanding <= outstanding + {7'd0, push} - {7'd0, done_sent};
