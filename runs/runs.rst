@@ -12,7 +12,9 @@ are the flow's view at global routing, with the scan enables free (for
 runs 25 and 26 the TNS is the route step's repair log's endpoint total), and the
 DRC column gives detailed routing's violation count. Run 27's figures are
 sign-off's, and its DRC column gives sign-off's drc check, as do those of
-runs 29 and 31. Run 30's are the flow's view at global routing.
+runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
+the ECO's extracted view after its repair, and its DRC column the router's
+own count. Run 33's are the global-route estimate with the ``func`` SDC.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +339,23 @@ runs 29 and 31. Run 30's are the flow's view at global routing.
      - 1 short, 1 marker (sign-off)
      - 9,672
      - top_third_route
+   * - 32
+     - sge_top
+     - run 31 through the ECO stage: repair on the extracted wires (hold met, no slew violation, setup -20.9 ps on the ECO's view); incremental detailed routing stopped on DRT-1231 in its third pass; routed again from the global routes, 70 violations after the twelfth pass, then one worker ran alone for over 20 minutes and the run was stopped
+     - -20.9
+     - -96
+     - +10.5
+     - 0
+     - 70 (router, stopped)
+     - n/a
+     - top_eco
+   * - 33
+     - sge_top
+     - trial outside ``make`` (4 threads, own checkout): from synthesis with the command counters counting a cycle later, to global routing; no overflow
+     - +23.8
+     - 0
+     - -22.2
+     - 0
+     - n/a
+     - n/a
+     - top_eco

@@ -71,9 +71,12 @@ run 31 gives 23 checks passing, ir, slack, clocks and electrical open, and
 lvs and routing failing on one short and one spacing marker that detailed
 routing's own count did not show (`runs/top_third_route.rst`). The RTL is
 frozen at commit `19bd59d`. A later change to it needs a reason from a
-report, a review or a failing test, and the one since, the output FIFO's
-read select in nine copies, has run 27's sign-off slack report as its
-reason.
+report, a review or a failing test. There are two since: the output
+FIFO's read select in nine copies, with run 27's sign-off slack report as
+its reason, and the command counters counting a status word a cycle after
+it leaves, with run 31's (`runs/top_eco.rst`). The second is in the RTL
+but has not been laid out yet: every layout figure here comes from the RTL
+before it (commit `184b3ff`).
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), design review table with
@@ -122,20 +125,30 @@ Open (each stands in `signoff/pending` with its figure):
   widest, across the bank rows between columns.
 - The top's timing (run 31, `ECO=0`): setup -22.3 ps on `sts_ready` into
   the command counters, hold -6.5 ps on three paths from the tag unit
-  into `u_spine1`. The ECO stage (`flow/sge_top/eco.tcl`) repairs against
-  the extracted wires and reroutes the changed nets globally in seconds,
-  but its detailed routing works over the whole die again (a first pass
-  of about 25 minutes on 8 threads, then more) and was stopped for time,
-  so its result is not signed off.
+  into `u_spine1`. The counters now count a cycle later; on a trial to
+  global routing (run 33, outside `make`) setup is +23.8 ps on the
+  estimate, but the change has not been routed. The ECO stage
+  (`flow/sge_top/eco.tcl`, run 32 on run 31's database) brings the
+  extracted view to hold +10.5 ps with no slew violation, but not its
+  layout: incremental detailed routing stopped on a pin-access error
+  (DRT-1231) in its third pass, and routing the whole die again from the
+  global routes stood at 70 violations after twelve passes with one
+  worker running alone, and was stopped for time. Its result is not
+  signed off, and `make` with `ECO=1` (the default) has not yet built the
+  top to its end.
 - Slew: 138 pins over the limit at SS (worst 384.8 ps), the BUFx2 output
   buffers of the link request data, whose registers sit under `u_slice0`,
   130 um from their pins. Clock-pin slew at TT of 76.0 ps on 10 pins of
-  the `tck` tree.
+  the `tck` tree. The ECO stage upsizes such port buffers and splits the
+  two long `tck` leaves, which clears the slew on its extracted view, but
+  has no routed result yet.
 - LVS and routing: one short, VDD to a scan enable branch on M4 at
   (259.96, 10.25) um on a rail stack's V4 landing, and one corner spacing
   on M3 at (534.59, 41.56) um. Detailed routing ended with no violation
-  in its own count. The ECO stage, whose detailed routing works over the
-  whole die, has not been run to its end on them.
+  in its own count. The short comes from a patch that the router added to
+  the net's M4 wire, 1 nm into the rail via's M4 pad
+  (`runs/top_eco.rst`). The ECO stage routes both nets again but has not
+  been run to its end.
 - Flat timing across both levels (run 31) finds the top's own misses and
   one across the slice boundary: the spine lane's BIST select into bank 7
   of `u_slice3`, 12.3 ps short at SS in `mbist` (run 29: 7.5 ps at
@@ -167,7 +180,7 @@ Listed weaknesses:
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the model and own tests, the slice flow through global placement with its checks, and the early sign-off of both levels |
 | `make sge_slice-place`, `make sge_top-place` | The flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
-| `make sge_top-final ECO=0` | The top's final stage straight from routing, as run 31 was built; with `ECO=1` (the default) the ECO stage runs first |
+| `make sge_top-final ECO=0` | The top's final stage straight from routing, as run 31 was built (at commit `184b3ff`, before the counter change); with `ECO=1` (the default) the ECO stage runs first |
 | `make model` | The Murphi protocol models (outside CI) |
 | `signoff run signoff/sge_top.toml` | Sign-off of one level |
 
