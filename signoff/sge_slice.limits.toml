@@ -27,3 +27,12 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# From RTL freeze: the slice's outline at 53% utilization, eight banks and
+# its final cells (1,462 um2 of cells and 2,247 um2 of banks give 7,000 um2
+# of core), with about 1% for the core margin.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7200

@@ -79,3 +79,12 @@ min = 49.75
 [[goal]]
 figure = "bench_rwrite_pct"
 min = 99.5
+
+# OUTLINE
+# From RTL freeze: the engine's outline at 53% utilization, with each slice
+# counted as a macro of its own outline (four slices of 7,117 um2, the three
+# top SRAMs of 2,118 um2 and 9,868 um2 of the top's cells give 76,300 um2).
+
+[[goal]]
+figure = "die_area_um2"
+max = 76300
