@@ -17,3 +17,10 @@ set_routing_layers -clock M4-M7
 # REPAIR
 # The stage's setup repair clones no gates, as in the tree stage (cts.tcl).
 set ::env(SKIP_GATE_CLONING) 1
+
+# SLEW MARGIN
+# On run 36's extracted wires, nets of 90 to 100 um from x1 drivers reached
+# up to 377.5 ps at SS, 1.47 times the 256 ps that this stage's repair aims
+# for at a margin of 20%, though none was left over that aim here. The
+# stage's repair therefore keeps 35%, which aims at 208 ps.
+set ::env(SLEW_MARGIN) 35

@@ -9,6 +9,25 @@ source $::env(SGE_ROOT)/flow/scan/stitch.tcl
 # on scan inputs. Each chain is stitched again with the flops of one clock
 # net kept together, in the order in which the location walk first meets
 # that net, so that only the hops between groups cross branches.
+#
+# The location walk bands rows by their distance from the chain's head, and
+# the top's heads (the slices' scan outputs) stand in the middle of the
+# engine's height, so one band held two rows far apart. Within a clock
+# group the direction, set by a band's parity, also sent the walk back
+# across its stripe where the group skipped a band. On run 36 such hops
+# left SDFHx1 outputs of lnk_req_data and f_data driving up to 96 um of
+# wire, and 20 of the 36 pins over the slew limit at SS were on those
+# nets. Within each clock group the flops are therefore walked again in
+# 6 um bands, and each band and each group starts at the end nearest the
+# flop before it.
+#
+# All eight scan_out ports sit at the west end of the south edge. Chain 7
+# covers the east end of the engine, and its last flop reached its port
+# through 14 repeaters (-0.8 ps against the port budget on run 36). Each
+# chain now ends on the free flop nearest its port, taken out of whichever
+# chain held it, so the long hop is a register-to-register shift path.
+set row [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+set walks [dict create]
 foreach tail_name $::env(SGE_SCAN_TAILS) {
   set tail [$block findBTerm $tail_name]
   set net [$tail getNet]
@@ -22,25 +41,73 @@ foreach tail_name $::env(SGE_SCAN_TAILS) {
     set walk [linsert $walk 0 $flop]
     set net [[$flop findITerm SI] getNet]
   }
-  set head_net $net
+  dict set walks $tail_name [list $net $walk]
+}
 
+set last_flops [dict create]
+foreach tail_name $::env(SGE_SCAN_TAILS) {
+  set box [[$block findBTerm $tail_name] getBBox]
+  set best ""
+  foreach other [dict keys $walks] {
+    foreach flop [lindex [dict get $walks $other] 1] {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_chain $other
+        set best_distance $distance
+      }
+    }
+  }
+  lassign [dict get $walks $best_chain] head_net walk
+  set walk [lsearch -all -inline -not -exact $walk $best]
+  dict set walks $best_chain [list $head_net $walk]
+  dict set last_flops $tail_name $best
+}
+
+foreach tail_name $::env(SGE_SCAN_TAILS) {
+  lassign [dict get $walks $tail_name] head_net walk
   set groups [dict create]
   foreach flop $walk {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
 
-  set net $head_net
+  set order {}
+  set previous {}
   foreach flops [dict values $groups] {
+    set bands [dict create]
     foreach flop $flops {
-      set si [$flop findITerm SI]
-      $si disconnect
-      $si connect $net
-      set net [[$flop findITerm QN] getNet]
+      lassign [$flop getLocation] x y
+      dict lappend bands [expr {$y / $row}] [list $x $y $flop]
+    }
+    set band_order [lsort -integer -decreasing [dict keys $bands]]
+    if {[llength $previous] && abs([lindex $band_order end] * $row - [lindex $previous 1]) < abs([lindex $band_order 0] * $row - [lindex $previous 1])} {
+      set band_order [lreverse $band_order]
+    }
+    foreach band $band_order {
+      set line [lsort -integer -index 0 [dict get $bands $band]]
+      if {[llength $previous] && abs([lindex $line end 0] - [lindex $previous 0]) < abs([lindex $line 0 0] - [lindex $previous 0])} {
+        set line [lreverse $line]
+      }
+      foreach entry $line {
+        lappend order [lindex $entry 2]
+      }
+      set previous [lrange [lindex $line end] 0 1]
     }
   }
+  lappend order [dict get $last_flops $tail_name]
+
+  set net $head_net
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail [$block findBTerm $tail_name]
   $tail disconnect
   $tail connect $net
-  utl::info FLW 961 "scan: $tail_name, [llength $walk] flops in [dict size $groups] clock groups"
+  utl::info FLW 961 "scan: $tail_name, [llength $order] flops in [dict size $groups] clock groups, last [[dict get $last_flops $tail_name] getName]"
 }
 
 # SCAN OUTPUT BUFFERS
