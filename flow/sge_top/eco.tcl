@@ -22,22 +22,31 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# CONSTRAINTS AND WIRES
-# The tree is marked built, so that the port budgets count from its mean
-# arrival. The wires are those that eco_extract.tcl extracted.
+# WIRES AND CONSTRAINTS
+# The wires are those that eco_extract.tcl extracted. They are read before
+# the SDC, since the port budgets count from the tree's mean arrival, and
+# the SDC picks the register that stands for it when it is sourced. With
+# the SDC first, the pick on estimated wires sat 25 ps late at SS on run
+# 36, and every input and output budget read 25 ps short. The wires are
+# read again after the SDC, whose port loads are otherwise left out.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell.spef
+}
 set ::clock_tree_built 1
 source $::env(SGE_BUILD)/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell.spef
 }
 report_slack "extracted, before the ECO"
 
 # The same cell at another threshold, or "" if the libraries have none.
-# Registers, latches and clock gates keep theirs: a trial that made six
-# LVT scan flops RVT took the flow's slow-corner setup from -20.0 to
-# -1957.5 ps on this database.
+# Registers, latches and clock gates keep theirs. A trial that made scan
+# flops RVT reported -1957.5 ps of setup at SS. That figure was stale:
+# reading a pin's slack right after replace_cell on a scan flop left the
+# timer with a scan_en path whose required time was zero. The paths
+# themselves stayed at -20.0 ps, but the swaps have not been tried again.
 proc vt_twin {inst vt} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base from] || $from eq $vt
@@ -160,6 +169,7 @@ foreach inst [paths_cells [find_timing_paths -path_delay min -group_path_count 2
 }
 utl::info FLW 989 "hold: $changed cells made RVT"
 
+sta::delays_invalid
 report_slack "after the threshold swaps"
 report_checks -path_delay max -digits 1 -fields {slew cap}
 
