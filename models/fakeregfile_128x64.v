@@ -19,48 +19,90 @@ module fakeregfile_128x64 (
   // prefix and with generate blocks as g_bank[3] (for example
   // "tb.dut.u_slice1.g_bank[3].u_bank.u_mem"). In a selected instance, bit
   // +mem_fault_bit (default 3) of word +mem_fault_word (default 5) reads as 1.
+  //
+  // +mem_coupling=TEXT selects instances in the same way for a coupling fault,
+  // which replaces the stuck bit where both texts match. A write that takes
+  // bit +mem_fault_bit of word +mem_coupling_aggressor (default 126) from 0
+  // to 1 also sets that bit of word +mem_coupling_word (default 0).
   reg [8*256-1:0] fault_text;
+  reg [8*256-1:0] coupling_text;
   reg [8*256-1:0] own_name;
   reg [63:0]      fault_mask;
   integer         fault_bit;
   integer         fault_word;
+  integer         coupling_word;
+  integer         aggressor_word;
   reg [6:0]       fault_address;
-  integer         text_length;
-  integer         i;
-  reg             selected;
+  reg [6:0]       victim_address;
+  reg [6:0]       aggressor_address;
+  reg             coupled;
+
+  function ends_with;
+    input [8*256-1:0] text;
+    integer length;
+    integer k;
+    begin
+      length = 0;
+      for (k = 0; k < 256; k = k + 1) begin
+        if (text[8*k +: 8] != 8'd0) begin
+          length = k + 1;
+        end
+      end
+      ends_with = length > 0;
+      for (k = 0; k < length; k = k + 1) begin
+        if (own_name[8*k +: 8] != text[8*k +: 8]) begin
+          ends_with = 1'b0;
+        end
+      end
+    end
+  endfunction
 
   initial begin
     fault_mask = 64'd0;
     fault_text = 0;
+    coupling_text = 0;
     fault_address = 0;
+    victim_address = 0;
+    aggressor_address = 0;
+    coupled = 1'b0;
     if (!$value$plusargs("mem_fault_bit=%d", fault_bit)) begin
       fault_bit = 3;
     end
     if (!$value$plusargs("mem_fault_word=%d", fault_word)) begin
       fault_word = 5;
     end
+    if (!$value$plusargs("mem_coupling_word=%d", coupling_word)) begin
+      coupling_word = 0;
+    end
+    if (!$value$plusargs("mem_coupling_aggressor=%d", aggressor_word)) begin
+      aggressor_word = 126;
+    end
+    $sformat(own_name, "%m");
+    if (!$value$plusargs("mem_fault=%s", fault_text)) begin
+      fault_text = 0;
+    end
+    if (!$value$plusargs("mem_coupling=%s", coupling_text)) begin
+      coupling_text = 0;
+    end
 
-    if ($value$plusargs("mem_fault=%s", fault_text)) begin
-      $sformat(own_name, "%m");
-      text_length = 0;
-      for (i = 0; i < 256; i = i + 1) begin
-        if (fault_text[8*i +: 8] != 8'd0) begin
-          text_length = i + 1;
-        end
+    if (ends_with(fault_text) || ends_with(coupling_text)) begin
+      if (fault_bit < 0 || fault_bit > 63 || fault_word < 0 || fault_word > 127) begin
+        $fatal(1, "%m: mem_fault_bit %0d or mem_fault_word %0d out of range", fault_bit, fault_word);
       end
-      selected = text_length > 0;
-      for (i = 0; i < text_length; i = i + 1) begin
-        if (own_name[8*i +: 8] != fault_text[8*i +: 8]) begin
-          selected = 1'b0;
+      fault_address = fault_word[6:0];
+      if (ends_with(coupling_text)) begin
+        if (coupling_word < 0 || coupling_word > 127 || aggressor_word < 0 || aggressor_word > 127
+            || coupling_word == aggressor_word) begin
+          $fatal(1, "%m: mem_coupling_word %0d or mem_coupling_aggressor %0d out of range or equal", coupling_word,
+                 aggressor_word);
         end
-      end
-
-      if (selected) begin
-        if (fault_bit < 0 || fault_bit > 63 || fault_word < 0 || fault_word > 127) begin
-          $fatal(1, "%m: mem_fault_bit %0d or mem_fault_word %0d out of range", fault_bit, fault_word);
-        end
+        coupled = 1'b1;
+        victim_address = coupling_word[6:0];
+        aggressor_address = aggressor_word[6:0];
+        $display("%m: bit %0d of word %0d rises with bit %0d of word %0d", fault_bit, coupling_word, fault_bit,
+                 aggressor_word);
+      end else begin
         fault_mask[fault_bit] = 1'b1;
-        fault_address = fault_word[6:0];
         $display("%m: bit %0d of word %0d reads stuck at 1", fault_bit, fault_word);
       end
     end
@@ -79,6 +121,10 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupled && waddr_in == aggressor_address && mem[waddr_in][fault_bit] === 1'b0
+          && (wdata_in[fault_bit] & wmask_in[fault_bit]) === 1'b1) begin
+        mem[victim_address][fault_bit] <= 1'b1;
+      end
     end
   end
 

@@ -8,6 +8,9 @@ module sge_tb;
   int seed = 1;
   string mem_fault = "";
   int mem_fault_bit = 3;
+  string mem_coupling = "";
+  int mem_coupling_word = 0;
+  int mem_coupling_aggressor = 126;
 
   // PORTS
   bit clk = 0;
@@ -2602,6 +2605,9 @@ module sge_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mem_fault=%s", mem_fault));
     void'($value$plusargs("mem_fault_bit=%d", mem_fault_bit));
+    void'($value$plusargs("mem_coupling=%s", mem_coupling));
+    void'($value$plusargs("mem_coupling_word=%d", mem_coupling_word));
+    void'($value$plusargs("mem_coupling_aggressor=%d", mem_coupling_aggressor));
     rng_state = splitmix64(64'(seed) * 64'h1000_0001 + 64'h5EED);
     for (int t = 0; t < 256; t++) begin
       eng_out[t] = 0;
@@ -2642,11 +2648,26 @@ module sge_tb;
         else
           mbist_test(want, 1);
       end
+      // A coupling fault replaces the stuck bit in the register files that
+      // both texts name. Its aggressor word lies above the victim and has the
+      // same parity, so both hold the same value on either background. An
+      // ascending element then reads the victim before it writes the
+      // aggressor, and finds the victim's bit set only where it expects a 1,
+      // so only the descending elements can catch the fault. By default the
+      // aggressor is word 126 and the victim word 0, because a descending
+      // order with any one bit of its decrement stuck at 0 skips the first
+      // and still reaches the second.
       "mbist_fault": begin
+        bit [35:0] coupled;
         bit [35:0] want;
-        want = fault_mask(mem_fault);
+        coupled = fault_mask(mem_coupling);
+        want = fault_mask(mem_fault) | coupled;
         if (want == 0)
           fail($sformatf("+mem_fault=%s names no macro", mem_fault));
+        else if (mem_coupling != "" && (coupled == 0 || coupled[35] || mem_coupling_aggressor <= mem_coupling_word
+                                         || (mem_coupling_aggressor - mem_coupling_word) % 2 != 0))
+          fail($sformatf("+mem_coupling=%s must name register files, and word %0d must be above word %0d with its parity",
+                         mem_coupling, mem_coupling_aggressor, mem_coupling_word));
         else
           mbist_test(want, 0);
       end

@@ -35,6 +35,7 @@ step() {
 
 # LAYOUT CHECKS
 step scan_shift '^(===|chain|[0-9]|CHAIN|CYCLES|FAIL|PASS|scan flops)' bash tests/run_scan_shift.sh
+step bist_final '^(===|CYCLES|MACROS|FAIL|PASS| *[0-9]+  [a-z])' bash tests/run_bist_final.sh
 step flat_timing '^(sge_|  |mode|func|mbist|shift|Ten|FAIL|PASS|Warning: There)' bash tests/run_flat_timing.sh
 step clock_report '^[^W]' sta -no_splash -exit tests/clock_report.tcl
 step vt_share '.' openroad -no_splash -no_init -exit tests/vt_share.tcl
