@@ -147,6 +147,9 @@ FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))
 
+# HAND-OFF
+include flow/handoff.mk
+
 # CI
 # The slice through global placement, then the checks that stop a landing.
 .PHONY: ci-flow
@@ -172,6 +175,7 @@ help:
 	@echo "make LEVEL-STAGE    LEVEL: sge_slice sge_top; STAGE: synth floorplan place cts route final"
 	@echo "make ci-flow        sge_slice through placement, with the setup and floorplan checks"
 	@echo "make sge_slice-abstract, image-LEVEL, check-floorplan-LEVEL"
+	@echo "make handoff        the integrator's views of both levels, after sign-off, under build/handoff"
 
 # SIGNOFF: EARLY
 # The placed slice and the synthesized top, with each level's committed
