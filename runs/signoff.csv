@@ -14,7 +14,7 @@ sge_slice,excepted_endpoints,0
 sge_slice,exceptions,7
 sge_slice,hold_slack_ns,0.001304
 sge_slice,period_ns,1
-sge_slice,power_mw,73.9904
+sge_slice,power_mw,30.9504
 sge_slice,setup_slack_ns,0.020978
 sge_slice,synth_cells,11936
 sge_slice,timed_endpoints,9885

@@ -49,14 +49,19 @@ name = ["scan_out*"]
 output_pct = [0.0, 25.0]
 
 # MACROS
+# The power check adds each macro's power from power.macro_mw, so it reads
+# the flow's copies of the macro views, whose internal power is removed.
+# With the kit's views it counted every macro twice.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/flow/lib/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.v"]
 
 # The top's bench exercises the slice where it stands, so the top's macro
 # needs its model here too.
 [[macro]]
 name = "fakeram7_64x256"
+lib = "build/flow/lib/fakeram7_64x256.lib"
 model = ["models/fakeram7_64x256.v"]
 
 # SCAN
