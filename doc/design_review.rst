@@ -271,7 +271,65 @@ Findings
        strip over the pin bands, where the M5 straps are left out.
      - ``tests/run_own_ir.sh`` on the final top, then sign-off's ir
      - open: 3.5% on VDD (a ``pt_in`` buffer in the strip), 3.2% on VSS
-       at the east end of ``u_slice3`` (run 31; run 29: 9.4% and 3.1%)
+       at the east end of ``u_slice3`` (run 31; run 29: 9.4% and 3.1%);
+       with each SRAM counted once, run 36 reads 2.48% and 2.46%, both at
+       the strip (see R4.1)
+   * - R4.1
+     - The grid was sized for 366.7 mW, but the power check counted every
+       SRAM twice: the kit's Liberty internal power (5.4 mW a register
+       file) and the specification's 2.5 mW on top. At the
+       specification's power the engine draws 181 mW, and the slices take
+       69% of it, not 81%.
+     - high
+     - Sign-off reads the flow's macro views without internal power
+       (slice 30.95 mW, top 181.07 mW on run 36). Grids are judged at that
+       power from now on.
+     - Slice sign-off and the top's power check on run 36
+       (``runs/top_grid_breakdown.rst``)
+     - done: slice SIGNOFF PASS at 30.95 mW
+   * - R4.2
+     - At the corrected power the committed grid still misses 2.1% only in
+       the ``pt_in`` strip, where no M5 crosses the pin bands. A staggered
+       bump array with an M9 mesh (candidate P) changes the bump map that
+       the chip must follow: columns at x = 2.996 + 50k um and rows at
+       y = 44.76 + 50k um from the engine's origin, engines at an x pitch
+       that is a multiple of 100 um, and only R0 or MY placements.
+     - medium
+     - The next layout keeps the bump columns and adds one 0.12 um M5 strap
+       in every fourteenth gap between ``pt_in`` pins (36 in all). On run
+       36's database this reads 1.12% (VDD) and 1.17% (VSS). Candidate P
+       stays on record.
+     - Own check on run 36's database with the straps added
+     - own check passes on the rebuilt grid; not yet laid out
+   * - R4.3
+     - Sign-off's ir item takes each slice's current at its strap centres
+       and reads 3.34% and 2.72% on run 36 at the corrected power, so the
+       grid's pass rests on the project's own check.
+     - medium
+     - The item stays open with a 'tool:' reason and its evidence, and the
+       own check stands in.
+     - Sign-off's ir on the next layout
+     - open
+   * - R4.4
+     - A 0.12 um strap blocks five M5 tracks, not three or four, since the
+       LEF asks 0.072 um next to any shape wider than 0.025 um. Each strip
+       gap with a strap keeps 2 of its 7 tracks, 45 of 1,011 tracks a band.
+       Each strap's M3 and M4 pads on every rail cut M4 jogs across it.
+     - medium
+     - Accepted at 45 tracks a band. The straps keep 0.12 um to each pin and
+       end 1.06 um above the slice's edge.
+     - Global and detailed routing of the next layout, DRC in the strip
+     - open
+   * - R4.5
+     - The V6 arrays onto the slices' M6 pins carry up to 28 uA a cut at
+       1.25 times the workload's power (2.7 MA/cm2 with an assumed 0.1 um
+       cut), the highest current density of the grid. The kit's LEF has no
+       DC current limit, so no check judges it.
+     - low
+     - Unchanged by the strip straps. Listed as an estimate for the
+       integrator.
+     - none available in the kit
+     - open (no limit to check against)
    * - M1
      - A slot freed when its drain starts is taken by the next tile while its
        lines are still unread. With ``smem_ready`` at 0 the drain stalls, and

@@ -478,14 +478,25 @@ Power
   took the own check from 9.4% to 2.9% on VDD, with VSS at 3.4% (it was
   3.1%), and the figures of run 31 are in its run record.
 * The three attempts on the top's grid (M8 at 15%, then 63%, then 67% with
-  the columns centred) all miss the top's 2.1% (14.7 mV). The remaining
-  drop is the spread on M8 across the bank row of each slice, midway
-  between columns, and M8 is already at the deck's widest. Within this
-  architecture, where M8 alone carries current across, the share is not
-  met, and the miss stands in the pending list with its figure.
+  the columns centred) missed the top's 2.1% (14.7 mV) at the power that
+  sign-off then reported, 366.7 mW, in which every SRAM was counted twice.
+  At the specification's macro power the engine draws 181 mW (a slice
+  31 mW), and run 36's grid reads 2.48% on VDD and 2.46% on VSS, both in
+  the strip of ``pt_in`` port buffers over the slices, where the core
+  grid's M5 straps are left out over the pin bands
+  (``runs/top_grid_breakdown.rst``).
+* The strip therefore gets single 0.12 um M5 straps between the ``pt_in``
+  pins, one in every fourteenth gap (about 5.4 um apart, 36 in all),
+  alternating between the nets, each with the via stack and pads of a strip
+  strap of its net. A strap blocks five of the gap's seven M5 tracks, 45 of
+  the 1,011 tracks of a pin band. On run 36's database with the straps
+  added, the own check reads 1.12% on VDD and 1.17% on VSS. A staggered
+  bump array with an M9 mesh (candidate P in the run record) reads lower
+  still on sign-off's loading, but asks the chip for a bump map at a fixed
+  offset, and is kept on record.
 * The slice has M1 and M2 rails and M5 and M6 straps, sized together with
   the pass-through and steering tracks.
 * For the analysis each 128 x 64 macro draws 2.5 mW and the 64 x 256 macro
   4 mW, as the specification states. The flow derives at build time a copy of
-  each macro's Liberty without its internal power, so that this power is not
-  counted twice.
+  each macro's Liberty without its internal power, and sign-off reads those
+  copies, so that this power is not counted twice.

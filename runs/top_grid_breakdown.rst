@@ -649,9 +649,32 @@ then the own check on the top's new power tables.
      - 2.48 and 2.46 (at the ``pt_in`` strip over ``u_slice3``)
 
 With the power halved, run 36's grid still misses 2.1% on both rails at
-the pin strip, where the rails have no M5 over the pin bands. The
-proposed grid is kept, and its figures above, taken with the SRAMs
-counted twice, are an upper bound.
+the pin strip, where the rails have no M5 over the pin bands. We then
+rebuilt run 36's database with the committed grid and the strip straps
+of P alone (``pdn_post.tcl`` of P, 36 M5 straps) and ran the own check's
+method at the corrected power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, corrected power
+     - VDD (mV, %)
+     - VSS (mV, %)
+     - Worst point
+   * - Run 36's grid
+     - 17.35, 2.48
+     - 17.19, 2.46
+     - the ``pt_in`` strip over ``u_slice3``
+   * - Run 36's grid with the strip straps
+     - 7.84, 1.12
+     - 8.18, 1.17
+     - over ``u_slice0`` (VDD) and ``u_slice3`` (VSS); the top's own cells
+       1.09% and 1.12%
+
+The strip straps alone meet 2.1% with room, so the next layout takes
+them and keeps the bump columns. Candidate P stays on record: its
+figures above, with the SRAMs counted twice, are an upper bound, and a
+fresh review of it is in the design review (R4.1 to R4.5).
 
 Not done or not checked
 -----------------------
