@@ -576,6 +576,10 @@ flow's stages, for a build from databases made elsewhere.
    * - ``sdc/LEVEL.sdc``, ``sdc/func.sdc``, ``sdc/shift.sdc``,
        ``sdc/mbist.sdc``
      - The level's constraints, as committed
+   * - ``sdc/MODE_SS.sdc``, ``sdc/MODE_FF.sdc``, ``sdc/MODE_TT.sdc``
+     - The mode's constraints resolved by ``write_sdc`` at each corner,
+       from a session that read the final database and that corner's
+       extraction, in ps
    * - ``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``, ``ir/*.log``
      - Sign-off's static drop of the final database, per rail
 
@@ -646,11 +650,18 @@ Points to note in the views:
 * The models give ``VDD`` and ``VSS`` as input pins with a
   ``max_transition``, and their ``area`` is the sum of the cells and macros
   (26,579 um2 for the top), not the outline. The LEF gives the outline.
-* The mode SDCs source the sign-off command's clock-arrival procedures
-  (``at_mean_arrival``) from its installation, which the integrator's
-  tools will not have. With a plain ``-clock`` option in its place, the
-  budgets count from the clock edge at the pin instead, which is not what
-  the engine was signed off with.
+* The committed mode SDCs source the sign-off command's clock-arrival
+  procedures (``at_mean_arrival``), which the integrator's tools will not
+  have. The integrator should use the resolved files instead, one for each
+  mode and corner, because the reference register that sets the budgets
+  differs between corners (on run 36, ``u_spine1/pt_out[119]`` at SS,
+  ``u_link/lnk_req_data[94]`` at FF and ``u_drain/fifo[27]`` at TT for
+  ``clk``). They give each budget as a plain ``-reference_pin`` on that
+  register's clock pin and need nothing from the sign-off installation.
+  The top's ``func_SS.sdc`` of run 36 matches the constraints that
+  sign-off's own session read, line for line, apart from its time unit
+  (ps against ns). They name instance pins of the final netlist, so they
+  hold only for these netlists.
 
 Open items and estimates
 ------------------------

@@ -12,13 +12,34 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 HANDOFF_SLICE_VIEWS := $(BUILD)/sge_slice/views
 HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift mbist
 HANDOFF_SIGNOFF_FILES := layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/FF.spef \
   parasitics/TT.spef ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.log ir/VSS.log
 
 # Every file that a level's folder must hold at the end.
 handoff_views = $(addprefix $(HANDOFF_OUT)/$(1)/,$(1).gds $(1).lef $(1).v $(1).pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(foreach corner,SS FF TT,$(1)_$(corner).spef) \
-  $(addprefix sdc/,$(1).sdc func.sdc shift.sdc mbist.sdc) $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv VDD.log VSS.log))
+  $(addprefix sdc/,$(1).sdc func.sdc shift.sdc mbist.sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF TT,sdc/$(mode)_$(corner).sdc)) \
+  $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv VDD.log VSS.log))
+
+# $(1) level, $(2) folder of its final database, $(3) corner, $(4) SPEF
+# corner, $(5) mode for a resolved SDC or nothing for the timing models
+handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=2 \
+  SGE_ROOT=$(ROOT) SGE_BUILD=$(BUILD) SGE_CORNER=$(3) SGE_HANDOFF_VIEWS=$(HANDOFF_OUT)/$(1) \
+  SGE_HANDOFF_ODB=$(2)/6_final.odb SGE_HANDOFF_SPEF=$(HANDOFF_OUT)/$(1)/$(1)_$(4).spef $(if $(5),SGE_HANDOFF_MODE=$(5)) \
+  run RUN_SCRIPT=$(ROOT)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$(1)_$(3)$(if $(5),_$(5))
+
+# The resolved SDCs of a level, one for each mode and corner.
+define handoff_constraints
+for corner in $(HANDOFF_CORNERS); do \
+  case $$corner in slow) spef=SS ;; fast) spef=FF ;; typical) spef=TT ;; esac; \
+  for mode in $(HANDOFF_MODES); do \
+    $(call handoff_session,$(1),$(2),$${corner},$${spef},$${mode}) || exit 1; \
+  done; \
+done
+endef
 
 # The top's GDS must hold the slice as drawn in the slice's own GDS, four
 # times, and no empty cell but the SRAM stand-ins, which the kit has only
@@ -107,18 +128,16 @@ handoff: $(HANDOFF_STAGES)
 	  fi; \
 	  cp $(HANDOFF_SLICE_VIEWS)/$$view $(HANDOFF_OUT)/sge_slice/; \
 	done
+	$(call handoff_constraints,sge_slice,$(HANDOFF_SLICE_DB))
 
 # TOP
 	$(call handoff_level,sge_top,$(HANDOFF_TOP_DB))
 	$(HANDOFF_PYTHON) -c "$$HANDOFF_GDS_CHECK" $(HANDOFF_OUT)/sge_top/sge_top.gds $(HANDOFF_OUT)/sge_slice/sge_slice.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in slow) spef=SS ;; fast) spef=FF ;; typical) spef=TT ;; esac; \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(ROOT)/flow/sge_top/config.mk WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=2 \
-	    SGE_ROOT=$(ROOT) SGE_BUILD=$(BUILD) SGE_CORNER=$$corner SGE_HANDOFF_VIEWS=$(HANDOFF_OUT)/sge_top \
-	    SGE_HANDOFF_ODB=$(HANDOFF_TOP_DB)/6_final.odb SGE_HANDOFF_SPEF=$(HANDOFF_OUT)/sge_top/sge_top_$$spef.spef \
-	    run RUN_SCRIPT=$(ROOT)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  $(call handoff_session,sge_top,$(HANDOFF_TOP_DB),$${corner},$${spef}) || exit 1; \
 	done
+	$(call handoff_constraints,sge_top,$(HANDOFF_TOP_DB))
 
 # LISTING
 	@missing=0; \
