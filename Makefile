@@ -139,8 +139,9 @@ GDS_VIEWS_sge_top := $(call results,sge_slice)/6_final.gds
 # stage alone.
 $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/global_route.tcl)\
   $(eval ROUTE_ARGS_$(level) := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/$(level)/global_route.tcl))
-ROUTE_INPUTS_sge_top += flow/sge_top/route_post.tcl
-ROUTE_ARGS_sge_top += POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
+ROUTE_INPUTS_sge_top += flow/sge_top/route_hold.tcl flow/sge_top/route_post.tcl
+ROUTE_ARGS_sge_top += PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_hold.tcl \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
 FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl
 FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 

@@ -1,0 +1,66 @@
+# HOLD AT THE ENDPOINT
+# Global routing's hold repair places its buffers where it can keep setup,
+# and on a net that also feeds a setup-critical load it may stop short. On
+# run 37 cmd_data[17] reached u_cmd/push_data[17] through two hold buffers
+# that it shares with an OR5 of the command decode, and the repair left the
+# register at -16.1 ps at FF. Each register input still short of the hold
+# margin gets buffers of its own between that split and the pin, as many
+# as the miss needs, where its setup has room for them. The new nets are
+# routed globally here, so detailed routing takes them with the rest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set hold_margin 10.0
+set buffer_delay 12.0
+set buffer_setup 30.0
+set buffer_cell BUFx2_ASAP7_75t_R
+
+# The path ends are read before any slack query, which starts a new search
+# and frees them.
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack] {
+  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+
+set endpoints {}
+foreach miss $misses {
+  lassign $miss pin_name hold
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || ![regexp {/(D|SI)$} $pin_name]
+      || ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set count [expr {int(ceil(($hold_margin - $hold) / $buffer_delay))}]
+  set setup [get_property $pin slack_max]
+  while {$count > 0 && $setup - $count * $buffer_setup < $hold_margin} {
+    incr count -1
+  }
+  if {$count == 0} {
+    utl::warn FLW 995 [format "hold: %s at %.1f ps, no setup room (%.1f ps)" $pin_name $hold $setup]
+    continue
+  }
+  lappend endpoints [list $pin_name $count $hold]
+}
+
+# insert_buffer legalizes each new buffer with the detailed placer, which
+# must have been set up in the session first (it stops on SIGFPE otherwise).
+if {[llength $endpoints]} {
+  detailed_placement
+  global_route -start_incremental
+  set inserted 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin_name count hold
+    for {set k 0} {$k < $count} {incr k} {
+      incr inserted
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+        -buffer_name hold_end$inserted -net_name hold_end_net$inserted
+    }
+    utl::info FLW 996 [format "hold: %s at %.1f ps, %d buffers" $pin_name $hold $count]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+utl::info FLW 997 "hold: [llength $endpoints] register inputs given buffers of their own"
+report_worst_slack -min -digits 1
