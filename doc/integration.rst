@@ -10,9 +10,10 @@ needs to place, connect, time, test and power it. Port formats, registers
 and protocol rules are in *Eday-SGE interface*, and the reasons behind the
 floorplan and budgets are in *Eday-SGE implementation plan*.
 
-Unless a figure names another run, it comes from run 36, the latest
-signed-off record of the top (sign-off verdict OPEN, see Open items), with
-the slice of run 24 on its present GDS (SIGNOFF PASS).
+Unless a figure names another run, it comes from run 37, the latest routed
+and signed-off build of the top (sign-off verdict OPEN, see Open items),
+with the slice of run 24 signed off again on its present GDS (SIGNOFF PASS).
+Run 37 keeps the floorplan, pins, bumps and grid of run 36.
 
 Instantiation
 -------------
@@ -200,8 +201,9 @@ register. The other exceptions are on the asynchronous inputs:
   each through a two-stage synchronizer) are bounded to 1 ns without clock
   latency and have no hold check.
 
-On run 36 the clock-pin slew of both trees is 57.9 ps at TT (limit 60 ps),
-and the port skew is met in every mode and corner (limit 50 ps).
+On run 37 the clock-pin slew is 55.4 ps at TT (limit 60 ps). The port skew
+of ``clk`` in ``func`` and ``mbist`` is 53.3 ps at SS, 52.5 ps at TT and
+54.7 ps at FF, over its 50 ps limit (see Open items).
 
 Port budgets
 ------------
@@ -251,17 +253,17 @@ Because the budgets count from the engine's registers, the parent's clock
 tree must deliver ``clk`` to the engine's pin early by the engine's own
 insertion delay, in the same way as the top clocks each slice early. The
 Liberty models count every arc from the ``clk`` pin and so carry that
-delay. In the models of run 36 the hold requirements on the data inputs
-reach 550 ps at SS and 368 ps at FF, and the setup requirements are
-negative (down to -495 ps at SS), so an input that is clocked from a parent
-tree without that offset will need hold delay rather than speed. These
-values are without the 5% OCV (see Views).
+delay. In the bounded models written from run 36, the data inputs
+compared in Views need up to 607 ps of hold at SS and 420 ps at FF, and
+their setup requirements are negative (down to -451 ps at SS), so an input
+that is clocked from a parent tree without that offset will need hold
+delay rather than speed.
 
 ``scan_en`` and ``test_mode`` change only in scan, whose clock is 10 ns, so
 the flow times them with a setup multicycle of 10 and a hold multicycle of
 9. A Liberty model cannot carry a multicycle, and the models show their
-full path (up to 1,351 ps of setup at SS), so the parent's SDC must repeat
-that exception.
+full path (1,430 ps of setup at SS on ``scan_en``), so the parent's SDC
+must repeat that exception.
 
 Resets and the link flush
 -------------------------
@@ -346,8 +348,8 @@ one slice:
 Both sides of the bus have the 400 ps budget of the table above. The hold
 budget of ``pt_in`` inside the slice is -60 ps, since the slice adds the
 delay that the top's derated tree needs (*Eday-SGE implementation plan*,
-Budgets). Flat timing of run 36 finds one ``pt_in`` path 1.1 ps short on
-hold at FF (see Open items).
+Budgets). In flat timing of run 37 the worst of these paths
+(``pt_in[441]`` into ``u_slice3``) meets hold at FF with 4.7 ps.
 
 Scan
 ----
@@ -359,7 +361,7 @@ through the top's own flops and ends at ``scan_out[k]``. Shift runs with
 ``shift.sdc``. In ``tests/run_scan_shift.sh`` the bits are driven and
 sampled at the falling edge of ``clk``.
 
-.. list-table:: Chains of the final netlist of run 36, traced by ``tests/run_scan_shift.sh``
+.. list-table:: Chains of the final netlist of run 37, traced by ``tests/run_scan_shift.sh``
    :header-rows: 1
 
    * - Chain
@@ -367,25 +369,26 @@ sampled at the falling edge of ``clk``.
      - Of which in the slice
      - Polarity at ``scan_out``
    * - 0, 2, 4, 6
-     - 2,000
+     - 1,993 (chain 0), 2,001
      - 468
-     - true
-   * - 1, 3, 5
-     - 2,001
-     - 469
      - inverted
-   * - 7
+   * - 1, 3, 5
      - 2,002
      - 469
      - true
+   * - 7
+     - 2,003
+     - 469
+     - inverted
 
 The scan flops are ``SDFH`` cells, which have only an inverted output, so
 the chains invert from flop to flop, and a chain with an odd number of
 inversions returns the complement of what was shifted in. All 12,257 scan
 flops of the engine are on a chain, and the shift test passed for 8 of 8
-chains on run 36's final netlists. Kept out of the chains are the reset
-synchronizer, the test access port (its flip-flops reset asynchronously
-with ``trst_n``) and the first stage of every synchronizer.
+chains on run 37's final netlists (10,095 cycles at 10 ns). Kept out of the
+chains are the reset synchronizer, the test access port (its flip-flops
+reset asynchronously with ``trst_n``) and the first stage of every
+synchronizer.
 
 ``test_mode`` opens every clock gate and makes ``rst_n`` the core reset
 without the synchronizer. The memories are not on the chains and are tested
@@ -455,8 +458,10 @@ bits read 0 until done is 1.
 
 The bench's ``mbist`` and ``mbist_fault`` runs check this sequence on the
 RTL, the second with a stuck bit and a coupling fault injected into the
-memory models. A BIST run through the test access port on the final
-netlists is not part of run 36's record.
+memory models. ``tests/run_bist_final.sh`` runs it through the test access
+port on run 37's final netlists. All 35 macros pass clean, and a bit stuck
+at 1 in bank 5 of ``u_slice2`` fails that macro alone. Done reads 0 at 2,540
+and 1 at 2,660 ``clk`` cycles after the start's Update-DR.
 
 Power
 -----
@@ -517,30 +522,36 @@ inside the die. This map is written into the sign-off configuration by
      - Value
      - Run
    * - Engine power at TT, workload's peak window (1,654 to 4,214 ns)
-     - 366.7 mW, of which 318.8 mW in the slices and SRAMs
-     - run 36, sign-off
+     - 181.6 mW
+     - run 37, sign-off
    * - Slice power at TT
-     - 74.0 mW
-     - run 24, sign-off of the slice's present GDS
+     - 30.95 mW
+     - sign-off of the slice's present GDS, each SRAM counted once
    * - Slice drop, each rail (limit 0.3%)
-     - VDD 0.22%, VSS 0.22% (1.56 mV)
+     - VDD 0.19%, VSS 0.21%
      - same
    * - Engine drop, sign-off (limit 2.1%)
-     - VDD 7.97% (55.8 mV), VSS 6.50% (45.5 mV), with each slice's power
-       taken in at its strap centres
-     - run 36, sign-off
+     - VDD 3.34% (23.3 mV at ``u_slice3``'s centre line), VSS 2.72%
+       (19.0 mV at ``u_slice1``'s), with each slice's power taken in at its
+       supply straps on its centre line
+     - run 37, sign-off
    * - Engine drop, own check (limit 2.1%)
-     - VDD 3.43% (24.0 mV, a ``pt_in`` buffer at 598.5, 104.2 um), VSS 3.20%
-       (22.4 mV, east edge of ``u_slice3``), with each slice's power spread
-       over its area
-     - run 36, ``tests/run_own_ir.sh``
+     - VDD 2.60% (18.2 mV at ``input1454``, 596.9, 104.2 um), VSS 2.71%
+       (19.0 mV at ``input1449``), both ``pt_in`` buffers in the strip,
+       with each slice's power spread over its area
+     - run 37, ``tests/run_own_ir.sh``
 
-The specification allows 3% per rail at 1.25 times the peak power, which
-is 2.4% at the workload's power. Of that, 0.3% goes to the slice and 2.1%
-to the top. The top's drop figures are
-those of run 36, and the top's grid is being redesigned, so they and the
-grid above may change. The per-rail voltage maps of the hand-off are
-sign-off's, with the point loads described above.
+The specification allows 3% per rail at 1.25 times the peak power, which is
+2.4% at the workload's power. Of that, 0.3% goes to the slice and 2.1% to
+the top. Earlier figures (366.7 mW, and 7.97% and 6.50% from sign-off)
+counted every SRAM twice, once in the kit's Liberty internal power and once
+at the specification's figure. Sign-off now reads the flow's macro views,
+which carry no internal power. Single 0.12 um M5 straps between the
+``pt_in`` pins, one in every fourteenth gap and 36 in all, are committed and
+not yet laid out. On run 36's database rebuilt with them, the own check
+reads 1.12% (VDD) and 1.17% (VSS). The bump map is unchanged. The per-rail
+voltage maps of the hand-off are sign-off's, with the point loads described
+above.
 
 Views
 -----
@@ -598,47 +609,43 @@ models of run 36, the clock pins included, carries a ``max_transition`` of
 typical-only macro models at every corner, so every figure that passes
 through an SRAM is an estimate.
 
-``write_timing_model`` sets the SDC's derates aside, so the models carry no
-OCV. We timed six of the top's inputs again on run 36 at SS and FF, from
-a clocked delay of 0 at the port, with the derates and without them, in a
-probe session that is not kept in the repository. All 24 setup and hold
-values of the models match the timing without derates to 0.001 ps, and
-the derated values are larger:
+``write_timing_model`` sets the SDC's derates aside and times the clock from
+an ideal edge at the port, so every check of both levels' models is timed
+again with the derates, a clocked delay of 0 at each port, no uncertainty
+and no path exceptions. The larger value is kept for setup, hold and
+clock-to-output on both clocks, with the parent's own 5% divided out of the
+clock-to-output arcs. Against flat timing of run 36 on 17 inputs and 11
+outputs, the top's bounded models written from it are equal or pessimistic
+at every compared value except on ``test_mode``, ``scan_en``, ``trst_n``
+and ``tdo``, whose exceptions the bounds do not yet remove. The parent must
+add that margin on them or time the engine flat.
 
-.. list-table:: Top model against derated timing, run 36
+.. list-table:: Top model against flat timing, run 36
    :header-rows: 1
 
-   * - Check
-     - Model
-     - Derated
-   * - ``cmd_data[0]`` setup, SS
-     - -364.2 ps
-     - -317.6 ps
-   * - ``cmd_data[0]`` hold, SS
-     - 473.9 ps
-     - 514.3 ps
-   * - ``pt_in[441]`` hold, FF
-     - 368.1 ps
-     - 385.8 ps
-   * - ``smem_ready`` setup, SS
-     - -241.7 ps
-     - -187.0 ps
-   * - ``lnk_cpl_data[245]`` hold, FF
-     - 342.7 ps
-     - 369.4 ps
+   * - Port and check at SS
+     - Model against flat timing
+   * - ``test_mode`` setup
+     - 83 ps optimistic
+   * - ``scan_en`` setup
+     - 35 ps optimistic
+   * - ``trst_n`` setup at the falling ``tck`` edge
+     - 53 ps optimistic
+   * - ``tdo`` clock-to-output
+     - 17 ps optimistic
+   * - ``rst_n`` setup
+     - 641 ps pessimistic
 
-On the inputs probed the models are optimistic by up to 55 ps of setup
-and 44 ps of hold at SS, and by 18 to 27 ps of hold at FF. The parent must
-add that margin or time the engine flat. The slice's views come from the
-same command and so carry no OCV either, which may account for the
-flat-timing misses across the slice boundary (not checked here).
+The slice's views are bounded in the same way, and
+``tests/run_flat_timing.sh`` fails where one is more than 2 ps optimistic
+against flat timing at any slice pin. On run 36's files the bounded views
+are at worst 7.5 ps pessimistic on setup, 1.9 ps optimistic on
+clock-to-output and 3.1 ps pessimistic on hold. The views that run 37 was
+built with predate the bounds and are up to 34.4 ps optimistic.
 
-On run 36 ``make handoff`` (with ``HANDOFF_STAGES=``) took 268 s and
-283 s in two runs, with at most 1.5 GB resident. Each of the top's three model sessions took about 90 s: 30 s
-to read the database and parasitics and 25 to 30 s for each
-``write_timing_model`` of the 655.992 x 104.760 um block. Its GDS check
-found the four slices merged, each with the 174,512 shapes and 242,865
-instances of the slice's own GDS.
+Against run 36, ``make handoff`` (with ``HANDOFF_STAGES=``) took 20 minutes
+at two threads, and its GDS check found the four slices merged, each with
+the 174,512 shapes and 242,865 instances of the slice's own GDS.
 
 Points to note in the views:
 
@@ -649,7 +656,7 @@ Points to note in the views:
   duplicate shapes will see them.
 * The models give ``VDD`` and ``VSS`` as input pins with a
   ``max_transition``, and their ``area`` is the sum of the cells and macros
-  (26,579 um2 for the top), not the outline. The LEF gives the outline.
+  (26,579 um2 for run 36's top), not the outline. The LEF gives it.
 * The committed mode SDCs source the sign-off command's clock-arrival
   procedures (``at_mean_arrival``), which the integrator's tools will not
   have. The integrator should use the resolved files instead, one for each
@@ -666,37 +673,31 @@ Points to note in the views:
 Open items and estimates
 ------------------------
 
-The top's sign-off of run 36 is OPEN, with 26 checks passing and three open
-(slack, electrical and ir). These items stand in the sign-off pending list,
-and the project's README (Status) gives their history.
+The top's sign-off of run 37 is OPEN, with 25 checks passing and four open
+(clocks, slack, electrical and ir). These items stand in the sign-off
+pending list, and the project's README (Status) gives their history.
 
-* Slack: the ``scan_out[7]`` output misses its budget by 0.8 ps at SS in
-  ``func`` and ``mbist``. Chain 7 ends at ``u_drain/fifo[1508]``, far from
-  the port. Every register's setup and hold is met in every mode at every
-  corner.
-* Slew: 36 pins over the 320 ps limit at SS (worst 377.5 ps, in
-  ``u_link``), none at TT or FF.
-* Drop: the top's grid is over its 2.1% share on both rails (own check
-  3.43% and 3.20%), and sign-off's figure (7.97% and 6.50%) is distorted by
-  its point loads. The grid is being redesigned.
-* Flat timing across both levels (``tests/run_flat_timing.sh``, run 36):
-  the BIST select of ``u_spine0`` into bank 7 of ``u_slice0`` is 10.1 ps
-  short on setup at SS in ``mbist`` (35 endpoints), and ``pt_in[441]`` into
-  ``u_slice3``'s pass-through register is 1.1 ps short on hold at FF. The
-  top's sign-off, on the slice's models, sees both as met, so the slice's
-  models are optimistic on these arcs by more than 10 ps and 1 ps. The
-  missing OCV of the models (below) may be the reason, which was not
-  checked. A placement change that moves the BIST select's
-  register under the slice pin is committed but not yet laid out.
-* The Liberty models of both levels carry no OCV, and the top's are
-  optimistic by up to 55 ps of setup and 44 ps of hold on the inputs
-  probed (see Views).
+* Clocks: the port skew of ``clk`` is over its limit (see Clocks and
+  modes). Its cause has not been analysed.
+* Slack: setup is 4.3 ps short at SS in ``func`` and ``mbist`` from
+  ``sts_ready`` (500 ps budget) into ``u_cmd/sts_data[53]``, and hold is
+  4.4 ps short at FF in every mode from ``u_tag/f_data[129]`` into
+  ``u_spine1/ln_data[1]``, one endpoint each. Every output meets its budget.
+* Slew: ``place12820/A`` is 0.3 ps over the 320 ps limit at SS only.
+* Drop: the own check is over the top's 2.1% share on both rails in the
+  ``pt_in`` strip, where the rails have no M5 over the pin bands, and the
+  committed strip straps address it. Sign-off's figure is listed with a
+  'tool:' reason, because it measures the spreading from the slices'
+  supply straps (see Power), not the top's grid.
+* Flat timing (``tests/run_flat_timing.sh``, run 37) fails on the two top
+  paths above (3.0 ps of setup, 4.4 ps of hold) and on run 37's unbounded
+  slice views (see Views). Every path across the slice boundary is met.
 * The crossings and structure checks list the test access reset and the
   scan data in the functional modes with reasons, which the sign-off
   command does not verify.
 * Estimates: all SRAM timing (typical-only models), the SRAM power (the
   specification's 2.5 mW per 128 x 64 macro and 4 mW for the 64 x 256
   macro) and the SRAM layout, which is empty.
-* Not run for these notes: a BIST run through the test access port on the
-  final netlists, test pattern generation, and a check of the hand-off views
-  in a tool other than OpenROAD and KLayout.
+* Not run for these notes: ``make handoff`` on run 37, test pattern
+  generation, and a check of the hand-off views in a tool other than
+  OpenROAD and KLayout.

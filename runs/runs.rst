@@ -15,8 +15,8 @@ sign-off's, and its DRC column gives sign-off's drc check, as do those of
 runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
-run 35's with the ``func`` and ``mbist`` SDCs. Run 34's and 36's are
-sign-off's.
+run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's and 37's
+are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +392,13 @@ sign-off's.
      - 0 (sign-off)
      - 9,868
      - top_fourth_route
+   * - 37
+     - sge_top
+     - from placement with the lane registers under their slice pins, the scan chains walked by clock group in 6 um bands and ended at their ports, a 35% slew margin in the route stage and the ECO taking its port budgets from the extracted tree; no overflow, no violation after detailed routing's eighth pass (1 h 47 min), ECO (162 cells), GDS; whole sign-off FAIL on port skew (53.3 ps at SS), then OPEN with it listed: 25 checks passing; open: clocks, slack (setup -4.3, hold -4.4 ps, one endpoint each), electrical (one pin 0.3 ps over), ir ('tool:' row); own checks: flat timing and IR fail
+     - -4.3
+     - -4
+     - -4.4
+     - 0
+     - 0 (sign-off)
+     - 10,074
+     - top_fifth_route
