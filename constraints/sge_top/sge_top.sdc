@@ -99,13 +99,15 @@ set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # RESETS
-# rst_n is asynchronous and reaches only the three-stage synchronizer, and
-# through the reset's gating the handshake outputs (cmd_ready, sts_valid,
-# lnk_req_valid, smem_valid), so it has no input delay. In scan the
-# test-mode bypass takes it to every flop. Its paths are bounded to one
-# clock period, which leaves the outputs the rest of the cycle after their
-# budget, and have no hold check. The input delay only gives the paths a
-# clocked start, so that the synchronizer's first stage counts as timed.
+# rst_n is asynchronous. Outside test mode it reaches only the first stage
+# of the three-stage synchronizer, which both of its edges pass through, so
+# the handshake outputs change only on clock edges. In scan the test-mode
+# bypass takes it to every flop and to the gating of the handshake outputs
+# (cmd_ready, sts_valid, lnk_req_valid, smem_valid). Its paths are bounded
+# to one clock period, which leaves those outputs the rest of the cycle
+# after their budget, and have no hold check. The input delay only gives
+# the paths a clocked start, so that the synchronizer's first stage counts
+# as timed.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
