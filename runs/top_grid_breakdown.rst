@@ -14,7 +14,10 @@ run for one rail at a time on two threads by
 ``tests/run_own_ir.sh`` gives it (run 36's sign-off power tables, the slice's
 73.99 mW, the macros' specified power, the bump points of a ``[power]``
 table). On run 36's database it reproduces the check's figures exactly
-(24.03 mV and 22.41 mV).
+(24.03 mV and 22.41 mV). The probe scripts and the outputs named below
+under ``build/wip_grid`` lived in a scratch build folder and are not kept
+in the repository. The strip straps that came out of this work are in
+``flow/sge_top/pdn_post.tcl``.
 
 Power at the workload
 ---------------------
