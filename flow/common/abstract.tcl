@@ -138,11 +138,31 @@ if {$corner eq "fast"} {
       }
     }
   }
+} elseif {![file exists $spef]} {
+  # Early views from a placed database have no extraction to load, so
+  # their delays move up by the gap between the derated and the plain
+  # latest arrival at the pin's own load instead.
+  set side max
+  set_input_transition 50 [get_ports clk]
+  set late {}
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      dict set late [get_full_name $port] $rf [port_slack $port max $rf]
+    }
+  }
+  unset_timing_derate
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      set plain [port_slack $port max $rf]
+      set derated [dict get $late $name $rf]
+      if {$plain ne "" && $derated ne ""} {
+        puts $bounds "shift $name $rf [expr {($period - $derated) / 1.05 - ($period - $plain)}]"
+      }
+    }
+  }
 } else {
   set side max
-  if {![file exists $spef]} {
-    error "the clock-to-output bounds need the extraction $spef"
-  }
   set file [open $lib]
   set loads {}
   foreach {- index} [regexp -all -inline {index_1\("([^"]*)"\)} [read $file]] {
