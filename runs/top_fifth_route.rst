@@ -145,10 +145,17 @@ Three things got worse:
 - Port skew. The ``u_cmd/push_data`` registers arrive at the same time as
   on run 36 (640.5 against 640.2 ps at SS), but the mean of the 2,576 port
   registers moved 8.5 ps later (693.8 against 685.3 ps), and at FF
-  ``u_spine3/pt_out`` sits 55 ps after the mean. The tree stage's balancing
-  of the gated branches was not changed for this run, so the shift comes
-  from the new placement of the lane and scan registers. Not yet analysed
-  further.
+  ``u_spine3/pt_out`` sits 55 ps after the mean. The tree stage's region
+  alignment pads in whole BUFx12 steps of about 25 ps, rounded. On run 37
+  its second pass found slice 2 14.4 ps after lane 2, padded lane 2 by one
+  step, which made branch 2 the target (734.5 ps), and then padded branch
+  1, 12.7 ps short, by one step too. Lane 1 and slice 1 ended at 738.0 and
+  745.3 ps on the stage's estimate, against 718 to 735 ps for the other
+  regions. On run 35, from the same flow before the scan change, the
+  second pass padded neither and every region ended between 713.7 and
+  732.3 ps. The alignment's step is as large as the margin that port skew
+  leaves, so it needs a finer trim or a dead band; that has not been
+  tried yet.
 - Setup on ``sts_ready``, a 500 ps input budget. The ECO saw it at -4.8 ps
   once it took the budgets from the extracted tree, and could not recover
   it with threshold swaps.

@@ -149,9 +149,10 @@ Committed, not yet laid out:
 
 Open (each stands in `signoff/pending` with its figure):
 - Clocks: the port skew of `clk` is 53.3 ps at SS, 52.5 ps at TT and
-  54.7 ps at FF against 50 ps (run 36: 45.1, 45.8, 48.4). The mean of the
-  port registers' clock arrival moved 8.5 ps later with the new placement
-  of the lane and scan registers. The cause is not analysed further yet.
+  54.7 ps at FF against 50 ps (run 36: 45.1, 45.8, 48.4). The tree
+  stage aligns its regions in rounded steps of about 25 ps, and on run 37
+  it padded lanes 1 and 2 by one step each, which left lane 1 and slice 1
+  about 15 ps after the other regions. A finer trim has not been tried.
 - Slack: setup -4.3 ps from `sts_ready` (500 ps budget) into
   `u_cmd/sts_data[53]`, and hold -4.4 ps from `u_tag/f_data[129]` into
   `u_spine1/ln_data[1]`, each one endpoint.
