@@ -180,41 +180,46 @@ global_connect
 # the free ones. Moving gates to earlier points of the tree loaded those
 # points and missed its aim by up to 100 ps. Instead, every gate's clock
 # pin and the free registers' branch are padded until all of a region's
-# registers meet its latest gated group.
+# registers meet its latest gated group. A buffer gives less than the
+# 25 ps step where it drives a single gate, so on run 37 whole gated groups
+# were left 20 ps early: a second pass measures again and pads what is
+# still half a step or more behind.
 proc pad_count {lag} {
   return [expr {max(0, int(round($lag / 25.0)))}]
 }
 
 proc pad_region_gates {region} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   set root_net [region_root $region]
-  lassign [clock_loads $root_net] free_flops gates buffers
-  set free_mean [mean_arrival $free_flops]
-  set lags [dict create]
-  foreach gate $gates {
-    set gated [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]
-    dict set lags $gate [expr {[mean_arrival $gated] - $free_mean}]
-  }
-  set target [tcl::mathfunc::max 0.0 {*}[dict values $lags]]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    lassign [clock_loads $root_net] free_flops gates buffers
+    set free_mean [mean_arrival $free_flops]
+    set lags [dict create]
+    foreach gate $gates {
+      set gated [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]
+      dict set lags $gate [expr {[mean_arrival $gated] - $free_mean}]
+    }
+    set target [tcl::mathfunc::max 0.0 {*}[dict values $lags]]
 
-  foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
+    foreach iterm [$root_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [clock_loads [[$inst findITerm Y] getNet]] flops branch_gates branch_buffers
+      if {[llength $flops] && ![llength $branch_gates]} {
+        pad_clock $inst [pad_count $target]
+      } elseif {[llength $flops] && $pass == 1} {
+        utl::warn FLW 985 "[$inst getName] feeds free registers and gates, left unpadded"
+      }
     }
-    lassign [clock_loads [[$inst findITerm Y] getNet]] flops branch_gates branch_buffers
-    if {[llength $flops] && ![llength $branch_gates]} {
-      pad_clock $inst [pad_count $target]
-    } elseif {[llength $flops]} {
-      utl::warn FLW 985 "[$inst getName] feeds free registers and gates, left unpadded"
+    dict for {gate lag} $lags {
+      pad_clock $gate [pad_count [expr {$target - $lag}]] CLK
     }
+    utl::info FLW 978 [format "%s, pass %d: %d gates, gated registers up to %.1f ps after the free ones" \
+      $region $pass [llength $gates] $target]
   }
-  dict for {gate lag} $lags {
-    pad_clock $gate [pad_count [expr {$target - $lag}]] CLK
-  }
-  utl::info FLW 978 [format "%s: %d gates, gated registers up to %.1f ps after the free ones" \
-    $region [llength $gates] $target]
 }
 
 set ::clock_tree_built 1
