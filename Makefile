@@ -198,16 +198,17 @@ model:
 
 # SIGNOFF: FULL
 # Both levels to GDS, one after the other, then sign-off of the slice and of
-# the top, then the checks that sign-off does not make. Once the layouts are
-# built, every step runs to its end, and the target fails if any failed.
+# the top, each recording its figures in runs/signoff.csv, then the checks
+# that sign-off does not make. Once the layouts are built, every step runs
+# to its end, and the target fails if any failed.
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) sge_slice-final
 	$(MAKE) sge_slice-abstract
 	$(MAKE) sge_top-final
 	status=0; \
-	signoff run signoff/sge_slice.toml -j 6 || status=1; \
-	signoff run signoff/sge_top.toml -j 6 || status=1; \
+	signoff run signoff/sge_slice.toml -j 6 --record || status=1; \
+	signoff run signoff/sge_top.toml -j 6 --record || status=1; \
 	bash tests/run_own_signoff.sh || status=1; \
 	exit $$status
 
