@@ -7,6 +7,9 @@ HANDOFF_SIGNOFF ?= $(ROOT)/build/signoff
 HANDOFF_TOP_DB ?= $(call results,sge_top)
 HANDOFF_SLICE_DB ?= $(call results,sge_slice)
 HANDOFF_STAGES ?= sge_slice-abstract sge_top-final
+HANDOFF_OWN_IR ?= $(ROOT)/build/own/ir
+# The run that the drop results are named after, for example 'run 38'.
+HANDOFF_RUN ?= $(error give the run's name, for example HANDOFF_RUN='run 38')
 # The GDS check needs the klayout module.
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -21,7 +24,9 @@ handoff_views = $(addprefix $(HANDOFF_OUT)/$(1)/,$(1).gds $(1).lef $(1).v $(1).p
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(foreach corner,SS FF TT,$(1)_$(corner).spef) \
   $(addprefix sdc/,$(1).sdc func.sdc shift.sdc mbist.sdc) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF TT,sdc/$(mode)_$(corner).sdc)) \
-  $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv VDD.log VSS.log))
+  $(addprefix ir/,VDD.voltage.csv VSS.voltage.csv VDD.log VSS.log) \
+  $(if $(filter sge_top,$(1)),$(addprefix ir/report/,ir_results.rst \
+    $(foreach source,signoff own,$(foreach rail,VDD VSS,ir_$(source)_$(rail).png)))))
 
 # $(1) level, $(2) folder of its final database, $(3) corner, $(4) SPEF
 # corner, $(5) mode for a resolved SDC or nothing for the timing models
@@ -138,6 +143,13 @@ handoff: $(HANDOFF_STAGES)
 	  $(call handoff_session,sge_top,$(HANDOFF_TOP_DB),$${corner},$${spef}) || exit 1; \
 	done
 	$(call handoff_constraints,sge_top,$(HANDOFF_TOP_DB))
+
+# DROP RESULTS
+# Sign-off's drop and the own check's, per rail, at every slice and SRAM,
+# with a map of each. The own check runs in make signoff.
+	$(PYTHON) flow/scripts/ir_report.py $(HANDOFF_SIGNOFF)/sge_top/ir $(HANDOFF_OWN_IR) \
+	  $(HANDOFF_SIGNOFF)/sge_top/layout/final.def "$(HANDOFF_RUN)" $(HANDOFF_OUT)/sge_top/ir/report \
+	  --lef $(HANDOFF_SLICE_VIEWS)/sge_slice.lef $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
 # LISTING
 	@missing=0; \
