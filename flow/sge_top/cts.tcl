@@ -132,7 +132,7 @@ foreach name [lsort $::slice_clock_pins] {
   set branch [clock_buffer clkbuf_branch$index $pin_x [expr {$trunk_y + 1.0}] $trunk]
   set tap [clock_buffer clkbuf_slice${index}_tap $pin_x [expr {$trunk_y + 2.0}] $branch]
   $iterm connect $tap
-  lappend taps [list $index $iterm [$block findInst clkbuf_slice${index}_tap]]
+  lappend taps [list $index $iterm [$block findInst clkbuf_slice${index}_tap] $stage]
   set lane_input [[$block findInst clkbuf_lane${index}_root] findITerm A]
   $lane_input disconnect
   $lane_input connect $branch
@@ -245,6 +245,15 @@ if {![regexp {max_clock_tree_path\s*;.*?cell_rise\(scalar\)\s*\{\s*values\("([-0
 }
 close $channel
 
+# Sign-off's extraction puts most of a trunk wire's coupling to the lane
+# buses at its far end. On run 37 each 106 to 128 um trunk wire in the
+# spine band came out 10 to 16 ps later at SS than this stage's estimate,
+# and the repeater behind it slower for the slower slew, so that lanes 0 to
+# 3 stood 26, 38, 44 and 60 ps late against the west block at sign-off.
+# Every trunk wire that a lane's clock crosses is counted 12 ps later here,
+# so the arrivals below, and the padding, allow for it.
+set ::trunk_allowance 12.0
+
 proc region_arrivals {regions taps insertion} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -253,8 +262,10 @@ proc region_arrivals {regions taps insertion} {
     dict set arrivals $region [mean_arrival [region_flops [region_root $region]]]
   }
   foreach entry $taps {
-    lassign $entry index iterm tap
-    dict set arrivals slice$index [expr {[get_property [get_pins u_slice$index/clk] arrival_max_rise] + $insertion}]
+    lassign $entry index iterm tap wires
+    set late [expr {$wires * $::trunk_allowance}]
+    dict set arrivals slice$index [expr {[get_property [get_pins u_slice$index/clk] arrival_max_rise] + $insertion + $late}]
+    dict set arrivals lane$index [expr {[dict get $arrivals lane$index] + $late}]
   }
   return $arrivals
 }
