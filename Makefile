@@ -142,6 +142,7 @@ $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/
 ROUTE_INPUTS_sge_top += flow/sge_top/route_hold.tcl flow/sge_top/route_post.tcl
 ROUTE_ARGS_sge_top += PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_hold.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
+ECO_INPUTS_sge_top := flow/sge_top/clock_trim.tcl
 FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl
 FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 

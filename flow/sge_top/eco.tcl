@@ -103,6 +103,9 @@ proc path_cells {path_end} {
   return $cells
 }
 
+source $::env(SGE_ROOT)/flow/sge_top/clock_trim.tcl
+report_slack "after the clock trim"
+
 # SETUP
 # Every standard cell on a path that misses by less than the margin is
 # made LVT, worst paths first, until no such path has an RVT cell left.
