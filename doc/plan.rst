@@ -294,6 +294,16 @@ slice tap until lane and slice registers line up, and pads each branch and
 the west root until all regions meet the latest. Each SRAM gets a buffer of
 its own, fed two levels above the nearest leaf of the west tree.
 
+The padding is judged on placement-stage wires, which miss the trunk's
+extracted delay. Sign-off's extraction puts most of a trunk wire's coupling
+to the lane buses at its far end, and on run 37 each wire came out 10 to
+16 ps later than estimated, so that the far lane stood 60 ps after the west
+block. The alignment therefore counts each trunk wire 12 ps late. What is
+left is trimmed on the routed database: the ECO stage reads the extracted
+tree, and while a register on a port path stands more than 38 ps before the
+mean arrival, it makes a clock pad above it RVT (about 6 ps at SS), which
+changes no wire. Sign-off allows 50 ps.
+
 Inside the slice, each bank's clock gate is moved to an earlier point of the
 tree until its registers meet the free ones, and the banks are clocked
 50 to 90 ps ahead of their input registers from copies of tree buffers
