@@ -553,6 +553,16 @@ reads 1.12% (VDD) and 1.17% (VSS). The bump map is unchanged. The per-rail
 voltage maps of the hand-off are sign-off's, with the point loads described
 above.
 
+Drop per rail
+~~~~~~~~~~~~~
+
+The tables and maps below are generated from the final database of run 37
+by ``flow/scripts/ir_report.py``, which ``make handoff`` also runs into
+``build/handoff/sge_top/ir/report``. The M5 straps between the ``pt_in``
+pins are not in this layout.
+
+.. include:: ir_results.rst
+
 Views
 -----
 
