@@ -15,8 +15,8 @@ sign-off's, and its DRC column gives sign-off's drc check, as do those of
 runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
-run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's and 37's
-are sign-off's.
+run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
+38's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,13 @@ are sign-off's.
      - 0 (sign-off)
      - 10,074
      - top_fifth_route
+   * - 38
+     - sge_top
+     - ``make signoff`` from synthesis with the bounded slice views, the M5 straps in the ``pt_in`` strip, the route stage's endpoint hold buffers, a second gate-padding pass, a 12 ps allowance for each trunk wire in the tree's alignment and the ECO's clock trim; no overflow, no violation after detailed routing's ninth pass (about 3 h 10 min), ECO (381 cells), GDS; sign-off FAIL on levels (the slice's sign-off folder emptied by a stopped run), then run again after the slice's: OPEN, 25 checks passing; port skew and hold met; open: ir ('tool:' row, 3.34%), slack (setup -23.5 ps, 13 endpoints from ``sts_ready``), electrical (3 slew pins), clocks (one ``tck`` leaf 0.3 ps over the clock-pin slew at TT)
+     - -23.5
+     - -92
+     - +0.3
+     - 0
+     - 0 (sign-off)
+     - 10,227
+     - top_sixth_route
