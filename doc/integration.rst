@@ -10,10 +10,11 @@ needs to place, connect, time, test and power it. Port formats, registers
 and protocol rules are in *Eday-SGE interface*, and the reasons behind the
 floorplan and budgets are in *Eday-SGE implementation plan*.
 
-Unless a figure names another run, it comes from run 37, the latest routed
-and signed-off build of the top (sign-off verdict OPEN, see Open items),
-with the slice of run 24 signed off again on its present GDS (SIGNOFF PASS).
-Run 37 keeps the floorplan, pins, bumps and grid of run 36.
+Unless a figure names another run, it comes from run 37 or from run 38,
+the latest routed and signed-off build of the top (sign-off verdict OPEN,
+see Open items), with the slice of run 24 signed off again on its present
+GDS (SIGNOFF PASS). Run 38 keeps the floorplan, pins and bumps of run 36,
+and adds M5 straps in the ``pt_in`` strip to its grid.
 
 Instantiation
 -------------
@@ -201,9 +202,9 @@ register. The other exceptions are on the asynchronous inputs:
   each through a two-stage synchronizer) are bounded to 1 ns without clock
   latency and have no hold check.
 
-On run 37 the clock-pin slew is 55.4 ps at TT (limit 60 ps). The port skew
-of ``clk`` in ``func`` and ``mbist`` is 53.3 ps at SS, 52.5 ps at TT and
-54.7 ps at FF, over its 50 ps limit (see Open items).
+On run 38 the port skew of ``clk`` in ``func`` and ``mbist`` is 33.7 ps at
+SS, 24.5 ps at TT and 27.6 ps at FF (limit 50 ps). The clock-pin slew is
+60.3 ps at TT at one ``tck`` leaf, 0.3 ps over its limit (see Open items).
 
 Port budgets
 ------------
@@ -522,8 +523,8 @@ inside the die. This map is written into the sign-off configuration by
      - Value
      - Run
    * - Engine power at TT, workload's peak window (1,654 to 4,214 ns)
-     - 181.6 mW
-     - run 37, sign-off
+     - 184.2 mW
+     - run 38, sign-off
    * - Slice power at TT
      - 30.95 mW
      - sign-off of the slice's present GDS, each SRAM counted once
@@ -534,12 +535,12 @@ inside the die. This map is written into the sign-off configuration by
      - VDD 3.34% (23.3 mV at ``u_slice3``'s centre line), VSS 2.72%
        (19.0 mV at ``u_slice1``'s), with each slice's power taken in at its
        supply straps on its centre line
-     - run 37, sign-off
+     - run 38, sign-off
    * - Engine drop, own check (limit 2.1%)
-     - VDD 2.60% (18.2 mV at ``input1454``, 596.9, 104.2 um), VSS 2.71%
-       (19.0 mV at ``input1449``), both ``pt_in`` buffers in the strip,
-       with each slice's power spread over its area
-     - run 37, ``tests/run_own_ir.sh``
+     - VDD 1.12% (7.84 mV over ``u_slice0``), VSS 1.43% (10.04 mV at a
+       ``u_tag`` clock buffer, 149.3, 14.3 um), with each slice's power
+       spread over its area
+     - run 38, ``tests/run_own_ir.sh``
 
 The specification allows 3% per rail at 1.25 times the peak power, which is
 2.4% at the workload's power. Of that, 0.3% goes to the slice and 2.1% to
@@ -547,19 +548,20 @@ the top. Earlier figures (366.7 mW, and 7.97% and 6.50% from sign-off)
 counted every SRAM twice, once in the kit's Liberty internal power and once
 at the specification's figure. Sign-off now reads the flow's macro views,
 which carry no internal power. Single 0.12 um M5 straps between the
-``pt_in`` pins, one in every fourteenth gap and 36 in all, are committed and
-not yet laid out. On run 36's database rebuilt with them, the own check
-reads 1.12% (VDD) and 1.17% (VSS). The bump map is unchanged. The per-rail
+``pt_in`` pins, one in every fourteenth gap and 36 in all, feed the strip's
+rails since run 38. The bump map is unchanged. The per-rail
 voltage maps of the hand-off are sign-off's, with the point loads described
 above.
 
 Drop per rail
 ~~~~~~~~~~~~~
 
-The tables and maps below are generated from the final database of run 37
-by ``flow/scripts/ir_report.py``, which ``make handoff`` also runs into
-``build/handoff/sge_top/ir/report``. The M5 straps between the ``pt_in``
-pins are not in this layout.
+The tables and maps below are generated from the final database of run 38,
+which has the M5 straps between the ``pt_in`` pins, by
+``flow/scripts/ir_report.py``. ``make handoff`` also runs it into
+``build/handoff/sge_top/ir/report``. Sign-off's figures over the slices
+show its point loads on their centre lines, and the own check's show the
+grid with each slice's power spread over its outline.
 
 .. include:: ir_results.rst
 
@@ -683,31 +685,30 @@ Points to note in the views:
 Open items and estimates
 ------------------------
 
-The top's sign-off of run 37 is OPEN, with 25 checks passing and four open
-(clocks, slack, electrical and ir). These items stand in the sign-off
+The top's sign-off of run 38 is OPEN, with 25 checks passing and four open
+(ir, slack, clocks and electrical). These items stand in the sign-off
 pending list, and the project's README (Status) gives their history.
 
-* Clocks: the port skew of ``clk`` is over its limit (see Clocks and
-  modes). Its cause has not been analysed.
-* Slack: setup is 4.3 ps short at SS in ``func`` and ``mbist`` from
-  ``sts_ready`` (500 ps budget) into ``u_cmd/sts_data[53]``, and hold is
-  4.4 ps short at FF in every mode from ``u_tag/f_data[129]`` into
-  ``u_spine1/ln_data[1]``, one endpoint each. Every output meets its budget.
-* Slew: ``place12820/A`` is 0.3 ps over the 320 ps limit at SS only.
-* Drop: the own check is over the top's 2.1% share on both rails in the
-  ``pt_in`` strip, where the rails have no M5 over the pin bands, and the
-  committed strip straps address it. Sign-off's figure is listed with a
-  'tool:' reason, because it measures the spreading from the slices'
-  supply straps (see Power), not the top's grid.
-* Flat timing (``tests/run_flat_timing.sh``, run 37) fails on the two top
-  paths above (3.0 ps of setup, 4.4 ps of hold) and on run 37's unbounded
-  slice views (see Views). Every path across the slice boundary is met.
+* Slack: setup is 23.5 ps short at SS in ``func`` and ``mbist`` at 13
+  ``u_cmd`` registers, all fed by ``sts_ready`` (500 ps budget). Hold is
+  met at every corner, and every output meets its budget.
+* Slew: three pins over the 320 ps limit at SS (worst 344.7 ps at
+  ``u_link/_1691_/A``), one of them also at TT and FF.
+* Clocks: one ``tck`` leaf is 0.3 ps over the clock-pin slew limit at TT.
+* Drop: sign-off's figure is listed with a 'tool:' reason, because it
+  measures the spreading from the slices' supply straps (see Power), not
+  the top's grid. The own check, which stands in for it, meets the top's
+  2.1% share on both rails.
+* Flat timing (``tests/run_flat_timing.sh``, run 38) fails on the
+  ``sts_ready`` paths (18.9 ps of setup, 7 endpoints). Hold is met, every
+  path across the slice boundary is met, and no slice view is optimistic
+  by more than 2 ps.
 * The crossings and structure checks list the test access reset and the
   scan data in the functional modes with reasons, which the sign-off
   command does not verify.
 * Estimates: all SRAM timing (typical-only models), the SRAM power (the
   specification's 2.5 mW per 128 x 64 macro and 4 mW for the 64 x 256
   macro) and the SRAM layout, which is empty.
-* Not run for these notes: ``make handoff`` on run 37, test pattern
+* Not run for these notes: ``make handoff`` on run 38, test pattern
   generation, and a check of the hand-off views in a tool other than
   OpenROAD and KLayout.

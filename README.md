@@ -15,27 +15,24 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um), run 37: the west block with the
+The routed top (656.0 x 104.8 um), run 38: the west block with the
 descriptor queue and the tag tables, the four slices under the strip of
 `pt_in` port buffers along the north edge, and the spine band below them.
-It is routed to GDS; its sign-off is open on four checks.
+It is routed to GDS; its sign-off is open on three checks.
 
 ## Targets and results
 
 The slice's figures come from its full sign-off of run 24 (SIGNOFF PASS)
 on the build of commit `a8838df`, run again on the present build of its
-GDS with the sign-off configuration of commit `719a962`, which counts each
-SRAM once (SIGNOFF PASS). The top's figures come from run 37: `make
-sge_top-final` from placement with the flow of commit `703f90c`, on slice
-views written before their derate bounds, then `signoff run
-signoff/sge_top.toml --record` with the configuration of commit `719a962`
-and the open items of this commit, and `bash tests/run_own_signoff.sh`.
-Later commits that change the layout (the bounded slice views, the M5
-straps in the `pt_in` strip, the route stage's endpoint hold buffers and
-a comment in the top's SDC) are not laid out yet, so `make signoff` at
-this commit builds the slice's views again and the top from synthesis.
-The run records are in `runs/`, the recorded sign-off figures in
-`runs/signoff.csv`.
+GDS at commit `0d6244f` (SIGNOFF PASS). The top's figures come from run 38:
+`make signoff` at commit `0d6244f` (the flow and configuration of that
+commit, with the open items of this one), which built the slice's views
+again and the top from synthesis to GDS, then the sign-off of both levels
+and `bash tests/run_own_signoff.sh`. The top's first sign-off of run 38
+failed on `levels`, because the slice's sign-off folder had been emptied by
+a stopped run, and the figures below are from its second, after the
+slice's (`runs/top_sixth_route.rst`). The run records are in `runs/`, the
+recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -57,115 +54,98 @@ The run records are in `runs/`, the recorded sign-off figures in
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | slice sign-off, run 24 |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (1,993 to 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 37 |
-| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 37 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 38 |
+| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 38 |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan |
-| Top global routing | no overflow (22.4% of resources) | run 37 |
-| Top detailed routing | no violation after the eighth pass (1 h 47 min) | run 37 |
-| Top DRC, LVS, routing check | clean | top sign-off, run 37 |
-| Top setup at SS, 1.0 GHz | **-4.3 ps** at one register (`sts_ready` into `u_cmd/sts_data[53]`, func and mbist); every output met | same |
-| Top hold at FF | **-4.4 ps** at one register (`u_tag/f_data[129]` into `u_spine1/ln_data[1]`) | same |
-| Top slew | **1 pin** at SS, 320.3 ps against 320; none at TT or FF | same |
-| Top port skew, at most 50 ps | **53.3 ps** at SS, 52.5 ps at TT, 54.7 ps at FF (func and mbist) | same |
-| Top clock-pin slew at TT, at most 60 ps | 55.4 ps | same |
-| Engine power at the workload | 181.6 mW | same |
-| Top static drop, 2.1% a rail | **VDD 3.3%, VSS 2.7%** with sign-off's loads at the slices' strap centres; **VDD 2.6%, VSS 2.7%** with the slices' power spread over them, both worst in the `pt_in` strip | same, and `tests/run_own_ir.sh` |
-| Flat timing across both levels | the top's own paths **-3.0 ps** setup and **-4.4 ps** hold (the two paths above); every path across the slice boundary met; the slice views of this build **up to 34.4 ps optimistic** against flat timing | `tests/run_flat_timing.sh`, run 37 |
+| Top global routing | no overflow (23.1% of resources) | run 38 |
+| Top detailed routing | no violation after the ninth pass (about 3 h 10 min) | run 38 |
+| Top DRC, LVS, routing check | clean | top sign-off, run 38 |
+| Top setup at SS, 1.0 GHz | **-23.5 ps** at 13 registers, all fed by `sts_ready` (500 ps budget) into `u_cmd`, func and mbist; every output met | same |
+| Top hold at FF | +0.3 ps | same |
+| Top slew | **3 pins** at SS (worst 344.7 ps against 320), one at TT and FF (323 ps) | same |
+| Top port skew, at most 50 ps | 33.7 ps at SS, 24.5 ps at TT, 27.6 ps at FF | same |
+| Top clock-pin slew at TT, at most 60 ps | **60.3 ps** at one `tck` leaf (`u_tap/dr[17]`) | same |
+| Engine power at the workload | 184.2 mW | top sign-off, run 38 |
+| Top static drop, 2.1% a rail | VDD 1.12%, VSS 1.43% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 38 |
+| Flat timing across both levels | setup **-18.9 ps** at 7 endpoints (the `sts_ready` paths); hold +0.3 ps; every path across the slice boundary met; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 38 |
 | SLVT share, at most 35% of cells | 0% slice, 0% top | `tests/vt_share.tcl` |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 24, and again on the present build of its GDS with
-each SRAM counted once. The top is routed to GDS and is not signed off.
-On run 37 sign-off gave SIGNOFF FAIL, 25 checks passing, with port skew
-failing before it stood in `signoff/pending`. With the open items of this
-commit, run again on the same database, it gives SIGNOFF OPEN: clocks,
-slack, electrical and ir are open (below). The RTL is frozen at commit
-`19bd59d`. A later change to it needs a reason from a report, a review or
-a failing test. There are two since, both laid out since run 34 (the
-output FIFO's read select in nine copies, and the command counters
-counting a status word a cycle after it leaves, `runs/top_eco.rst`).
+SIGNOFF PASS on run 24, and again on the present build of its GDS at
+commit `0d6244f`. The top is routed to GDS and is not signed off. On run
+38 its sign-off gives SIGNOFF OPEN with 25 checks passing: slack, electrical and clocks are open
+(below). The RTL is frozen at commit `19bd59d`. A later change to it needs
+a reason from a report, a review or a failing test. There are two since,
+both laid out since run 34 (the output FIFO's read select in nine copies,
+and the command counters counting a status word a cycle after it leaves,
+`runs/top_eco.rst`).
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
-  (`doc/integration.rst`), design review table with every finding tied
+  (`doc/integration.rst`, with the drop per rail at every slice and SRAM
+  and a map of each rail), design review table with every finding tied
   to a run, Murphi protocol models (`make model`), Python reference model
   and its vectors.
-- RTL of both levels at full size, all 35 macros. The twelve bench runs pass at
-  both levels with every throughput goal met, with 100% line and branch
-  coverage and the mutant bars met. CI runs coverage and mutants at both
-  levels.
+- RTL of both levels at full size, all 35 macros. The twelve bench runs
+  pass at both levels with every throughput goal met, with 100% line and
+  branch coverage and the mutant bars met. CI runs coverage and mutants at
+  both levels.
 - Constraints by mode, and the flow from synthesis to GDS at both levels
   at 1.0 GHz.
-- The slice, signed off (run 24, and again on its present GDS): routed
-  to GDS through an ECO stage at 53.7% utilization, with its views, and
-  every one of its sign-off checks passing. Its hold at FF is left with
-  only 1.3 ps.
-- Power: sign-off counted every SRAM twice, the kit's Liberty internal
-  power (5.4 mW a register file) and the specification's 2.5 mW. It now
-  reads the flow's macro views without internal power: 30.95 mW a slice
-  (was 73.99) and 181.6 mW for the engine (was 366.7).
-- The top's routing (run 37): no overflow and no violation after detailed
-  routing's eighth pass. drc, lvs, routing, parasitics, grid, power,
-  gatesim, equiv, rtl, crossings, structure, sdc, constrained,
-  exceptions, corners, macros, levels, goals, bench, coverage and mutants
-  pass.
-- Scan: each chain is walked by clock group in 6 um bands from the end
-  nearest the flop before it and ends on the free flop nearest its port.
-  The scan wiring fell from 55.1 to 48.0 mm, every chain ends within
-  11 um of its `scan_out` port, and the slew misses fell from 36 pins to
-  one (`runs/top_fifth_route.rst`).
-- The lane registers that feed slice pins stand under those pins, which
-  closed both flat-timing misses across the slice boundary of run 36.
-- The ECO stage takes the port budgets from the extracted tree
-  (`runs/top_eco_findings.rst`). The -20 ps that an own probe found on the
-  command inputs, and the -1957.5 ps of a flop-swap trial, were both
-  artefacts of the timing session, and are explained there.
+- The slice, signed off: routed to GDS through an ECO stage at 53.7%
+  utilization, with its views bounded by derated timing at every pin, and
+  every one of its sign-off checks passing. Its own hold repair keeps
+  10 ps beyond the hold uncertainty, more than the 4 to 6 ps that flat
+  timing loses inside a block.
+- The top's routing (run 38): no overflow and no violation after detailed
+  routing's ninth pass. drc, lvs, routing, parasitics, grid, power, ir,
+  gatesim, equiv, rtl, crossings, structure, sdc, constrained, exceptions,
+  corners, macros, levels, goals, bench, coverage and mutants pass.
+- Port skew and hold at the top. Sign-off's extraction put the lanes up
+  to 52 ps after the west block on run 37, where the tree stage's
+  estimate had them level, because it lumps each trunk wire's coupling at
+  the far end. The alignment now counts each trunk wire 12 ps late, pads
+  gated groups in two passes, and the ECO trims what is left on the
+  extracted tree. Port skew fell from 53.3 to 33.7 ps at SS and from 54.7
+  to 27.6 ps at FF, and hold is met at every corner
+  (`runs/top_sixth_route.rst`).
+- The top's drop. The M5 straps between the `pt_in` pins, laid out in run
+  38, took the own check (`tests/run_own_ir.sh`, each slice's power spread
+  over its cells) from 2.60% and 2.71% to 1.12% on VDD and 1.43% on VSS,
+  under the top's 2.1% share. Sign-off's ir item still reads 3.3% and
+  2.7%, because it takes each slice's power in at the slice's supply
+  straps on its centre line. That is a fault of the command's model,
+  listed as a 'tool:' row, and the own check stands in for it.
+- Scan: each chain is walked by clock group in 6 um bands and ends on the
+  free flop nearest its port (`runs/top_fifth_route.rst`).
 - Test on the final netlists: scan shift through every chain, and memory
   BIST through the test access port over all 35 macros, clean and with an
-  injected fault (`tests/run_bist_final.sh`). A coupling fault that only a
-  descending march element finds now catches the top's mutant in the BIST
-  address decrement of `u_slice2`.
-- Hand-off: `make handoff` builds the integrator's views of both levels
-  (GDS, LEF, Liberty at SS, FF and typical with derate bounds, netlists,
-  SPEF, the SDCs as committed and resolved at each corner, drop maps).
-  Run against run 36 in 20 minutes.
-
-Committed, not yet laid out:
-- The slice's timing views bounded by the derated timing at every pin
-  (`runs/slice_views_flat.rst`), and a comparison of every view against
-  flat timing in the flat-timing check, failing where a view is more than
-  2 ps optimistic. On run 36 the new views pass it (worst -7.5 ps setup,
-  +1.9 ps clock-to-output, -3.1 ps hold); the views that run 37 was built
-  with fail it by up to 34.4 ps.
-- Single M5 straps between the `pt_in` pins, which feed the strip's rails.
-  On run 36's database rebuilt with them, the own check reads 1.12% on
-  VDD and 1.17% on VSS (`runs/top_grid_breakdown.rst`).
-- The route stage buffers a register input still short of hold between
-  its net's split and the pin, before detailed routing. On run 37's global
-  routes it fixed three `u_cmd/push_data` inputs (worst hold -19.0 to
-  +10.1 ps).
+  injected fault (`tests/run_bist_final.sh`).
+- Hand-off: `make handoff HANDOFF_RUN='run N'` builds the integrator's
+  views of both levels (GDS, LEF, Liberty at SS, FF and typical with
+  derate bounds, netlists, SPEF, the SDCs as committed and resolved at
+  each corner, voltage files) and the drop results per rail with their
+  maps (`flow/scripts/ir_report.py`). It ran against run 36 in 20 minutes
+  and has not been run against run 38.
 
 Open (each stands in `signoff/pending` with its figure):
-- Clocks: the port skew of `clk` is 53.3 ps at SS, 52.5 ps at TT and
-  54.7 ps at FF against 50 ps (run 36: 45.1, 45.8, 48.4). The tree
-  stage aligns its regions in rounded steps of about 25 ps, and on run 37
-  it padded lanes 1 and 2 by one step each, which left lane 1 and slice 1
-  about 15 ps after the other regions. A finer trim has not been tried.
-- Slack: setup -4.3 ps from `sts_ready` (500 ps budget) into
-  `u_cmd/sts_data[53]`, and hold -4.4 ps from `u_tag/f_data[129]` into
-  `u_spine1/ln_data[1]`, each one endpoint.
-- Slew: one pin 0.3 ps over at SS.
-- The top's drop. Sign-off's figure (3.3% VDD, 2.7% VSS) comes from the
-  slices' power taken in at their supply straps on the slice's centre
-  line, a fault of the command's model, listed as a 'tool:' row. The
-  project's own check (`tests/run_own_ir.sh`) spreads that power over the
-  slices and stands in for it: 2.6% and 2.7% on run 37, both at `pt_in`
-  buffers in the strip, where no M5 crosses the pin bands. The committed
-  strip straps address it.
-- Flat timing fails on the two top paths above, and on the comparison of
-  run 37's (unbounded) slice views with flat timing.
+- Slack: setup -23.5 ps at 13 `u_cmd` registers, all fed by `sts_ready`
+  (500 ps budget) through two hold buffers ahead of the port's fan-out.
+  Moving those buffers between the net's split and the pin that needs
+  them has not been tried.
+- Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`).
+- Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
+  slew limit at TT.
+- Flat timing fails on the same `sts_ready` paths (-18.9 ps at 7
+  endpoints). Every path across the slice boundary is met, and the slice
+  views are nowhere more than 2 ps optimistic.
+
+The other own checks pass on run 38: scan shift, BIST on the final
+netlists, clock report, Vt share, drop per rail, latency, four-state
+reset and both floorplans.
+
 
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
@@ -201,6 +181,19 @@ Listed weaknesses:
   flop left a stale worst slack (-1957.5 ps). The ECO swaps no register
   and invalidates its delays before its report.
 
+- The tree stage's allowance of 12 ps for each trunk wire is measured on
+  one run (run 37's extraction) and holds only while the trunk's wires and
+  their neighbours stay as they are. The ECO's clock trim can only delay
+  registers (RVT pads), so a lane that comes out late is not trimmed.
+- Run 38's route stage added 775 hold buffers (run 37: 21), and its
+  detailed routing took nine passes and about 3 h 10 min, stalling at 34
+  violations in the west block's south for two passes. Where the buffers
+  stand was not read.
+- With the slice's sign-off folder emptied, the top's sign-off still
+  passed its power and ir items, at 60.4 mW for the engine without the
+  slices. Only the levels check failed. A top sign-off is judged here only
+  after a complete slice sign-off of the same GDS.
+
 ## Use
 
 | Command | What it does |
@@ -210,7 +203,7 @@ Listed weaknesses:
 | `make sge_top-final` | The top to its final stage, through its ECO stage (threshold swaps on the routed database); `ECO_sge_top=0` goes straight from routing, `ECO=0` does so at both levels |
 | `make signoff` | Both levels to GDS, sign-off of both, then the project's own checks |
 | `bash tests/run_own_signoff.sh` | The own checks on the built layouts: scan shift, BIST on the final netlists, flat timing with the views' comparison, clock report, Vt share, drop per rail, latency, four-state reset, floorplans |
-| `make handoff` | The integrator's views of both levels under `build/handoff`, after sign-off |
+| `make handoff HANDOFF_RUN='run N'` | The integrator's views of both levels under `build/handoff`, with the drop results per rail, after sign-off |
 | `make model` | The Murphi protocol models (outside CI) |
 | `signoff run signoff/sge_top.toml` | Sign-off of one level |
 
