@@ -18,7 +18,8 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 The routed top (656.0 x 104.8 um), run 38: the west block with the
 descriptor queue and the tag tables, the four slices under the strip of
 `pt_in` port buffers along the north edge, and the spine band below them.
-It is routed to GDS; its sign-off is open on three checks.
+It is routed to GDS; its sign-off is open on four checks, one of them the
+command's drop model.
 
 ## Targets and results
 
