@@ -30,6 +30,20 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# GUIDES
+# The changed nets get guides from incremental global routing, and every
+# other net keeps those that it was routed in. With guides from a new
+# global route, detailed routing reached nets that this step had not
+# changed and stopped on a pin without access (DRT-1231). The fillers come
+# out first, so that the new buffers find sites.
+source $::env(FASTROUTE_TCL)
+source $::env(SGE_ROOT)/flow/sge_top/global_route.tcl
+remove_fillers
+if {![grt::have_routes]} {
+  utl::error FLW 976 "the routed database holds no guides"
+}
+global_route -start_incremental
+
 set changed_nets {}
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -187,10 +201,8 @@ foreach net_name [lsort -unique $clock_nets] {
 utl::info FLW 977 "$split clock nets split"
 
 # PLACEMENT
-# The fillers come out so that the new buffers find sites. Every other
-# cell is fixed while the new ones are legalized, since a moved cell would
-# leave its routed wires behind.
-remove_fillers
+# Every other cell is fixed while the new ones are legalized, since a moved
+# cell would leave its routed wires behind.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {eco_(slew|clock)[0-9]+$} [$inst getName]]} {
@@ -203,10 +215,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental
 
 # ROUTING
-# The changed nets lose their wires and get new guides. Detailed routing
-# leaves the routed nets alone in its first iterations and routes these.
+# The changed nets lose their wires. Detailed routing leaves the routed nets
+# alone in its first iterations and routes these.
 set changed_nets [lsort -unique $changed_nets]
 foreach net_name $changed_nets {
   set net [$block findNet $net_name]
@@ -220,10 +233,7 @@ foreach net_name $changed_nets {
 }
 utl::info FLW 985 "[llength $changed_nets] nets to route: $changed_nets"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-source $::env(FASTROUTE_TCL)
-source $::env(SGE_ROOT)/flow/sge_top/global_route.tcl
-global_route -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 20 -drc_report_iter_step 1 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 if {![design_is_routed -verbose]} {
