@@ -103,7 +103,7 @@ $(eval $(call stage_rule,$(1),route,cts,$(ROUTE_INPUTS_$(1)),\
 # router's patches.
 $(if $(and $(filter 1,$(ECO_$(1))),$(wildcard flow/$(1)/eco.tcl)),$(eval $(call stage_rule,$(1),eco,route,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(ECO_INPUTS_$(1)),\
   run RUN_SCRIPT=$(ROOT)/flow/$(1)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract,$(call results,$(1))/5_route.odb,\
-  $(ECO_ROUTE_$(1)) $(call orfs_script,$(1),flow/$(1)/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco)))
+  $(call orfs_script,$(1),flow/$(1)/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco)))
 $(eval $(call stage_rule,$(1),final,$(if $(and $(filter 1,$(ECO_$(1))),$(wildcard flow/$(1)/eco.tcl)),eco,route),$(GDS_VIEWS_$(1)) $(FINAL_INPUTS_$(1)),\
   do-finish do-gds $(FINAL_ARGS_$(1)),$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds))
 endef
@@ -142,12 +142,7 @@ $(foreach level,sge_slice sge_top,$(eval ROUTE_INPUTS_$(level) := flow/$(level)/
 ROUTE_INPUTS_sge_top += flow/sge_top/route_hold.tcl flow/sge_top/route_post.tcl
 ROUTE_ARGS_sge_top += PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_hold.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/sge_top/route_post.tcl
-ECO_INPUTS_sge_top := flow/sge_top/clock_trim.tcl flow/sge_top/eco_route.tcl flow/sge_top/global_route.tcl
-# The top's ECO first changes buffers and routes the changed nets, and the
-# threshold swaps then work on that database's extracted wires.
-ECO_ROUTE_sge_top := $(call orfs_script,sge_top,flow/sge_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route && \
-  $(call orfs,sge_top) run RUN_SCRIPT=$(ROOT)/flow/sge_top/eco_extract.tcl \
-  RUN_LOG_NAME_STEM=5_4_eco_extract_route SGE_ECO_SOURCE=5_4_eco_route &&
+ECO_INPUTS_sge_top := flow/sge_top/clock_trim.tcl
 FINAL_INPUTS_sge_top := flow/sge_top/final_pre.tcl
 FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -31,13 +31,13 @@ proc report_slack {label} {
 # read again after the SDC, whose port loads are otherwise left out.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_route.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell.spef
 }
 set ::clock_tree_built 1
 source $::env(SGE_BUILD)/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_route.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_fillcell.spef
 }
 report_slack "extracted, before the ECO"
 
