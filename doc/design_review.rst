@@ -172,7 +172,9 @@ Findings
        over the slices (``tests/run_own_ir.sh``) the top gives 15.8% on VDD
        at the east end of ``u_slice3`` and 5.1% on VSS, 9.4% and 3.1%
        with M8 widened (run 29), and 3.5% and 3.2% with the bump columns
-       centred (run 31, see R3.1)
+       centred (run 31, see R3.1). With the strip straps (R4.2) the own
+       check passes on run 38 (1.12% and 1.43%); sign-off's item stays
+       open on its loading (R4.3)
    * - DR12
      - The completion delay, crossbars, output FIFO and spine lanes need about
        8,000 registers, and three macros need hold buffers, so the top comes
@@ -253,7 +255,8 @@ Findings
        paths (the implementation plan, Clocks, resets and modes).
      - ``+test=reset_core``, ``tests/run_xprop.sh``, sign-off timing of the
        output ports
-     - bench and xprop pass; top sign-off timing not finished
+     - bench and xprop pass; every output port meets setup and hold in
+       the top's sign-off (run 38)
    * - R3.1
      - Thirteen bump columns at 50 um over the 656 um engine end with VSS at
        both edges, so the last VDD column (570 um) is 86 um from the east
@@ -273,7 +276,8 @@ Findings
      - open: 3.5% on VDD (a ``pt_in`` buffer in the strip), 3.2% on VSS
        at the east end of ``u_slice3`` (run 31; run 29: 9.4% and 3.1%);
        with each SRAM counted once, run 36 reads 2.48% and 2.46%, both at
-       the strip (see R4.1)
+       the strip (see R4.1); done with the strip straps, 1.12% and 1.43%
+       on run 38 (R4.2)
    * - R4.1
      - The grid was sized for 366.7 mW, but the power check counted every
        SRAM twice: the kit's Liberty internal power (5.4 mW a register
@@ -300,7 +304,8 @@ Findings
        36's database this reads 1.12% (VDD) and 1.17% (VSS). Candidate P
        stays on record.
      - Own check on run 36's database with the straps added
-     - own check passes on the rebuilt grid; not yet laid out
+     - done: laid out in run 38, where the own check reads 1.12% (VDD)
+       and 1.43% (VSS) on the final database
    * - R4.3
      - Sign-off's ir item takes each slice's current at its strap centres
        and reads 3.34% and 2.72% on run 36 at the corrected power, so the
@@ -309,7 +314,8 @@ Findings
      - The item stays open with a 'tool:' reason and its evidence, and the
        own check stands in.
      - Sign-off's ir on the next layout
-     - open
+     - open ('tool:' row): run 38 reads 3.34% and 2.72% again, while the
+       own check passes
    * - R4.4
      - A 0.12 um strap blocks five M5 tracks, not three or four, since the
        LEF asks 0.072 um next to any shape wider than 0.025 um. Each strip
@@ -319,7 +325,8 @@ Findings
      - Accepted at 45 tracks a band. The straps keep 0.12 um to each pin and
        end 1.06 um above the slice's edge.
      - Global and detailed routing of the next layout, DRC in the strip
-     - open
+     - done: run 38 routes with no overflow and no detailed-routing
+       violation, and the top's drc item passes
    * - R4.5
      - The V6 arrays onto the slices' M6 pins carry up to 28 uA a cut at
        1.25 times the workload's power (2.7 MA/cm2 with an assumed 0.1 um

@@ -439,6 +439,17 @@ the peak workload's power, so 2.4% at the workload's power. Because the
 drops of the two levels add, and the bump feed at the top dominates, we
 give 0.3% to the slice and 2.1% to the top.
 
+What routing leaves over a limit is repaired on the routed database by
+threshold swaps alone: LVT on failing setup paths and on the drivers of
+slow nets, RVT on short paths where setup has room. An ASAP7 cell's RVT
+and LVT views differ only in their implant layers, so no wire moves and no
+routing step follows. Sign-off reads only the RVT and LVT libraries, so
+SLVT is not used. Repairs that add or remove cells are made before
+detailed routing. An ECO that removed hold buffers and split slow nets on
+the routed database, and then routed the changed nets incrementally,
+stopped twice in detailed routing on nets that it had not changed
+(run 39).
+
 .. list-table:: Cells at the first synthesis
    :header-rows: 1
 

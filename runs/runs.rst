@@ -412,3 +412,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - 0 (sign-off)
      - 10,227
      - top_sixth_route
+   * - 39
+     - sge_top
+     - run 38's routed database through an ECO step that removes hold buffers from failing setup paths, splits nets over the slew limit and one ``tck`` leaf, and routes the changed nets incrementally: detailed routing stopped twice at the end of its first pass on DRT-1231 (a pin without access on a net the step had not changed), with about 2,000 violations counted; the ECO stage went back to threshold swaps alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_eco_route
