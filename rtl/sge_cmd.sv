@@ -186,6 +186,14 @@ module sge_cmd
     end
   end
 
+  // Both counts are formed ahead of done_sent, so that sts_ready selects
+  // between them at the register instead of entering the adder.
+  logic [7:0]  outstanding_more;
+  logic [7:0]  outstanding_less;
+
+  assign outstanding_more = outstanding + {7'd0, push};
+  assign outstanding_less = outstanding_more - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pause <= 1'b0;
@@ -213,7 +221,11 @@ module sge_cmd
       if (count_done) begin
         completed <= completed + 32'd1;
       end
-      outstanding <= outstanding + {7'd0, push} - {7'd0, done_sent};
+      if (done_sent) begin
+        outstanding <= outstanding_less;
+      end else begin
+        outstanding <= outstanding_more;
+      end
     end
   end
 
@@ -287,11 +299,18 @@ module sge_cmd
     end
   end
 
+  // The next word is chosen without sts_ready, which then only enables the
+  // load.
+  logic        pick_done;
+  logic [63:0] next_word;
+
+  assign pick_done = done_valid & (~answer_ready | prefer_done);
+  assign next_word = pick_done ? {done_count, 8'd0, 8'd0, 4'd0, done_id, STS_DONE}
+                               : {head.data, 8'd0, head.addr, head.code, head.id, head.kind};
+
   always_ff @(posedge clk) begin
-    if (done_ready) begin
-      sts_data <= {done_count, 8'd0, 8'd0, 4'd0, done_id, STS_DONE};
-    end else if (answer_take) begin
-      sts_data <= {head.data, 8'd0, head.addr, head.code, head.id, head.kind};
+    if (sts_load & (done_valid | answer_ready)) begin
+      sts_data <= next_word;
     end
   end
 
