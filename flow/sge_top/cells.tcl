@@ -57,6 +57,22 @@ proc split_far_tck_leaves {limit} {
     [[$buffer findITerm Y] getNet] setSigType CLOCK
     utl::info FLW 965 "[get_full_name $net] gives $n far registers to [$buffer getName]"
     incr split
+
+    # A far group more than twice the limit away also gets a BUFx12 beside
+    # the leaf's buffer, so that the long wire to it no longer loads the
+    # near registers. On run 38 a 111 um wire to such a group left the near
+    # register u_tap/dr[17] at 67.5 ps at SS and 60.3 ps at TT.
+    set far_x [expr {$sum_x / $n}]
+    set far_y [expr {$sum_y / $n}]
+    if {abs($far_x - $dx0) + abs($far_y - $dy0) > 2 * $far_limit} {
+      set near [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [expr {$dx0 / double($dbu)}] [expr {$dy0 / double($dbu)}]] \
+        -buffer_name clkbuf_${name}_near -net_name ${name}_near]
+      set near [sta::sta_to_db_inst $near]
+      [[$near findITerm Y] getNet] setSigType CLOCK
+      utl::info FLW 958 "[$buffer getName] fed from [$near getName] beside the leaf's buffer"
+      incr split
+    }
   }
   utl::info FLW 966 "$split tck leaves split"
   return $split
