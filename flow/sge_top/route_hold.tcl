@@ -10,6 +10,23 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# SLEW AFTER THE TIMING REPAIR
+# Global routing's setup repair follows its slew repair and removes
+# buffers. On run 38 it left u_link/_1691_/A at 357.7 ps at SS on global
+# routing's wires, behind 94 um from a BUFx2, and that pin read 344.7 ps
+# at sign-off, the worst of its three slew pins. The slew repair runs once
+# more here, at the margin of the global routing stage. This session has no
+# dont-use list of its own, and without one the repair put HB1xp67 delay
+# cells in front of 85 slice pins.
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+global_route -start_incremental
+repair_design -slew_margin 35
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -violators -digits 1
+
 set hold_margin 10.0
 set buffer_delay 12.0
 set buffer_setup 30.0
@@ -44,9 +61,8 @@ foreach miss $misses {
 }
 
 # insert_buffer legalizes each new buffer with the detailed placer, which
-# must have been set up in the session first (it stops on SIGFPE otherwise).
+# has been set up above (it stops on SIGFPE otherwise).
 if {[llength $endpoints]} {
-  detailed_placement
   global_route -start_incremental
   set inserted 0
   foreach endpoint $endpoints {
