@@ -655,9 +655,11 @@ are at worst 7.5 ps pessimistic on setup, 1.9 ps optimistic on
 clock-to-output and 3.1 ps pessimistic on hold. The views that run 37 was
 built with predate the bounds and are up to 34.4 ps optimistic.
 
-Against run 36, ``make handoff`` (with ``HANDOFF_STAGES=``) took 20 minutes
-at two threads, and its GDS check found the four slices merged, each with
-the 174,512 shapes and 242,865 instances of the slice's own GDS.
+Against run 38, ``make handoff HANDOFF_RUN='run 38' HANDOFF_STAGES=`` took
+26 minutes at two threads (20 minutes against run 36). Its GDS check found
+the four slices merged, each with the 174,512 shapes and 242,865 instances
+of the slice's own GDS, every view of both levels was written, and its drop
+results are those given under Drop per rail.
 
 Points to note in the views:
 
@@ -709,6 +711,5 @@ pending list, and the project's README (Status) gives their history.
 * Estimates: all SRAM timing (typical-only models), the SRAM power (the
   specification's 2.5 mW per 128 x 64 macro and 4 mW for the 64 x 256
   macro) and the SRAM layout, which is empty.
-* Not run for these notes: ``make handoff`` on run 38, test pattern
-  generation, and a check of the hand-off views in a tool other than
-  OpenROAD and KLayout.
+* Not run for these notes: test pattern generation, and a check of the
+  hand-off views in a tool other than OpenROAD and KLayout.

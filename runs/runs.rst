@@ -422,3 +422,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - n/a
      - n/a
      - top_eco_route
+   * - 40
+     - sge_top
+     - trial outside ``make`` (8 threads, own work folders) of the fixes for run 38's open items: the ``sts_ready`` RTL change to placement (worst ``sts_ready`` path +14.6 to +71.9 ps, ideal clocks), and from run 38's placement the ``tck`` near buffers and the slew pass before detailed routing to global routing (worst ``tck`` clock pin 86.2 to 59.0 ps, no pin over the slew limit, 126 buffers); not routed
+     - -53.7
+     - n/a
+     - +19.5
+     - 0
+     - n/a
+     - n/a
+     - top_fixes_trial

@@ -1,0 +1,104 @@
+sge_top: fixes for run 38's open items, judged before routing (run 40)
+======================================================================
+
+Run 39 showed that cells cannot be added or removed on the routed
+database, so run 38's three open timing items are fixed at the stages that
+make them. Run 40 is a trial outside ``make``, eight threads, in work
+folders of its own, from run 38's databases. Each change was judged at the
+earliest stage that shows it, and none has been routed yet.
+
+``sts_ready`` into ``u_cmd``
+----------------------------
+
+Run 38's sign-off missed setup at SS by 23.5 ps into
+``u_cmd/outstanding[5]`` and by up to 10.4 ps into seven ``sts_data``
+registers. The port's 500 ps budget meets nine levels of logic: the
+outstanding count added ``push`` and subtracted ``done_sent``, which carries
+``sts_ready``, and the status word's load enable was decoded from
+``done_ready`` and ``answer_take``, both of which carry it too. Run 38's
+sign-off report also shows the capturing clock 88 ps before the port's
+reference register once the 5% derates are applied, which reconvergence
+credit does not remove:
+
+::
+
+    0.7566 ^ u_cmd/dropped[23]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.5000    1.2566 v input external delay
+    ...
+    1.6438   data arrival time
+    1.6680 ^ u_cmd/outstanding[5]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    1.6203   data required time
+   -0.0235   slack (VIOLATED)
+
+The fix is in the RTL (``afb0cf4``): both counts are formed ahead of
+``done_sent``, and the next status word is chosen without ``sts_ready``,
+which then only selects or enables at the registers. The module's function
+is unchanged. A Yosys equivalence run (``equiv_make``, ``equiv_simple -seq
+2``, ``equiv_induct``) proves all 1,106 compared signals equal to the
+previous RTL, and fails on a copy whose decrement is 2.
+
+.. list-table:: Synthesis and placement with the fix, flow SDC, ideal clocks
+   :header-rows: 1
+
+   * - Worst setup from ``sts_ready``
+     - Run 38
+     - Run 40
+   * - into ``u_cmd/outstanding``
+     - +28.4 ps
+     - +84.6 ps
+   * - into ``u_cmd/sts_data``
+     - +14.6 ps
+     - +98.0 ps
+   * - into ``u_drain/done_used``
+     - +45.7 ps
+     - +76.3 ps
+   * - whole design
+     - +0.5 ps
+     - +5.9 ps
+
+At placement the clocks are ideal, so these figures lack the 88 ps of
+derate that sign-off sees on the tree. The gain of 56 to 83 ps is what
+carries over.
+
+The ``tck`` leaf
+----------------
+
+The tree stage gives each far group of ``tck`` registers a BUFx12 at the
+group's centre. On run 38 one such group lay 111 um from its leaf's
+buffer, and the wire to it loaded ``u_tap/dr[17]``, 29 um from the buffer:
+86.2 ps at global routing's estimate, 67.5 ps at SS and 60.3 ps at TT at
+sign-off. A far group more than 80 um away now also gets a BUFx12 beside
+the leaf's buffer (``97e6e9c``). From run 38's placement through the tree
+and global routing, two groups get one, and the worst ``tck`` clock pin
+reads 59.0 ps at global routing's estimate (``u_tap/ir_shift[2]``), the
+worst ``clk`` pin 58.5 ps.
+
+Slew
+----
+
+Global routing repairs slew and then setup and hold, and its setup repair
+removes buffers (11 on run 38). After it, ``u_link/_1691_/A`` stood at
+357.7 ps on global routing's wires, and sign-off later found it and two
+more pins over 320 ps. The route stage now repairs slew once more just
+before detailed routing, at the same 35% margin (``87646cd``). On the
+trial's global routes it found 120 nets over its aim and inserted 126
+buffers. No pin is left over the limit at the estimate, and setup
+(-53.7 ps, flow SDC) and hold (+19.5 ps) read as before the pass. The
+first try of the pass ran without the flow's dont-use list, which that
+session does not load, and put HB1xp67 cells in front of 85 slice pins
+(117 ps against their 50 ps limit). The list is now set first.
+
+The trial's tree differs from run 38's once the two ``tck`` buffers are in,
+and its global routing reads worst setup -53.7 ps where run 38's read
+-46.1 ps (flow SDC, same estimate). That difference comes from the tree
+stage's repair, which took another course, and not from the slew pass.
+
+Not run or not checked
+----------------------
+
+- None of the three changes has been through detailed routing, the ECO or
+  sign-off. The RTL change was taken only to placement, and the tree and
+  route changes were tried on run 38's placement without it.
+- Hold on the ``sts_ready`` paths with the RTL change was not measured.
+- Detailed routing's run time with 126 more buffers is unknown.
+- The bench runs on the new RTL in CI, with coverage and mutants.
