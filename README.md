@@ -33,7 +33,11 @@ and `bash tests/run_own_signoff.sh`. The top's first sign-off of run 38
 failed on `levels`, because the slice's sign-off folder had been emptied by
 a stopped run, and the figures below are from its second, after the
 slice's (`runs/top_sixth_route.rst`). The run records are in `runs/`, the
-recorded sign-off figures in `runs/signoff.csv`.
+recorded sign-off figures in `runs/signoff.csv`. The present commit also
+holds three fixes for the top's open items, judged at placement and global
+routing (run 40, `runs/top_fixes_trial.rst`) but not yet routed, one of
+them in the RTL of `sge_cmd`. `make signoff` at this commit therefore
+builds a top that differs from run 38's.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -78,10 +82,13 @@ SIGNOFF PASS on run 24, and again on the present build of its GDS at
 commit `0d6244f`. The top is routed to GDS and is not signed off. On run
 38 its sign-off gives SIGNOFF OPEN with 25 checks passing: slack, electrical and clocks are open
 (below). The RTL is frozen at commit `19bd59d`. A later change to it needs
-a reason from a report, a review or a failing test. There are two since,
-both laid out since run 34 (the output FIFO's read select in nine copies,
-and the command counters counting a status word a cycle after it leaves,
-`runs/top_eco.rst`).
+a reason from a report, a review or a failing test. There are three since.
+Two are laid out since run 34 (the output FIFO's read select in nine
+copies, and the command counters counting a status word a cycle after it
+leaves, `runs/top_eco.rst`). The third, for run 38's setup miss at
+`sts_ready`, forms `sge_cmd`'s outstanding count and next status word
+ahead of `sts_ready` (`afb0cf4`). It is proven equivalent to the previous
+module and has been taken only to placement.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
@@ -128,17 +135,22 @@ Closed:
   views of both levels (GDS, LEF, Liberty at SS, FF and typical with
   derate bounds, netlists, SPEF, the SDCs as committed and resolved at
   each corner, voltage files) and the drop results per rail with their
-  maps (`flow/scripts/ir_report.py`). It ran against run 36 in 20 minutes
-  and has not been run against run 38.
+  maps (`flow/scripts/ir_report.py`). It ran against run 38 in 26 minutes
+  and wrote every view of both levels.
 
 Open (each stands in `signoff/pending` with its figure):
 - Slack: setup -23.5 ps at 13 `u_cmd` registers, all fed by `sts_ready`
-  (500 ps budget) through two hold buffers ahead of the port's fan-out.
-  Moving those buffers between the net's split and the pin that needs
-  them has not been tried.
-- Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`).
+  (500 ps budget) through nine levels of logic and two hold buffers. An
+  ECO that removed the buffers on the routed database could not be routed
+  (run 39, `runs/top_eco_route.rst`). The RTL fix above gains 56 to 83 ps
+  on these paths at placement (run 40).
+- Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
+  route stage now repairs slew once more after global routing's timing
+  repair, and leaves no pin over the limit at its estimate (run 40).
 - Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
-  slew limit at TT.
+  slew limit at TT. The tree stage now isolates far `tck` groups with a
+  buffer beside their leaf's buffer, which takes that pin from 86.2 to
+  under 59 ps at global routing's estimate (run 40).
 - Flat timing fails on the same `sts_ready` paths (-18.9 ps at 7
   endpoints). Every path across the slice boundary is met, and the slice
   views are nowhere more than 2 ps optimistic.
@@ -190,6 +202,10 @@ Listed weaknesses:
   detailed routing took nine passes and about 3 h 10 min, stalling at 34
   violations in the west block's south for two passes. Where the buffers
   stand was not read.
+- Cells cannot be added to or removed from the routed top: detailed
+  routing, asked to route only the nets that an ECO had changed, reworked
+  other nets and stopped twice on DRT-1231, a pin without an access point
+  on a net that the ECO had not touched (run 39). Why was not found.
 - With the slice's sign-off folder emptied, the top's sign-off still
   passed its power and ir items, at 60.4 mW for the engine without the
   slices. Only the levels check failed. A top sign-off is judged here only
