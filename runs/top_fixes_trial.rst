@@ -93,6 +93,41 @@ and its global routing reads worst setup -53.7 ps where run 38's read
 -46.1 ps (flow SDC, same estimate). That difference comes from the tree
 stage's repair, which took another course, and not from the slew pass.
 
+Where the hold buffers stand
+----------------------------
+
+Run 38's global routing added 775 hold buffers where run 37's added 21,
+and its detailed routing took nine passes. A session of our own counted
+every ``hold`` cell on the two runs' global routing databases and followed
+each to its first load that is not another hold cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells in front of
+     - Run 37
+     - Run 38
+   * - scan inputs (``SI``)
+     - 10,262
+     - 10,003
+   * - flop data inputs (``D``)
+     - 1,127
+     - 1,341
+   * - logic inputs
+     - 2,319
+     - 2,772
+   * - all
+     - 13,708
+     - 14,116
+
+Most are on the scan shift paths, and both runs carry about as many, so
+the 775 cells of run 38's routing stage are a small share. The tree and
+route stages repair hold to a 25 ps margin, and run 38 has 10,003 cells
+before scan inputs against about 12,300 flops at the top. How much hold those paths have
+without the cells, and whether a smaller margin on the shift paths would
+hold at sign-off, was not measured. Where detailed routing lost its time
+on run 38 was not found.
+
 Not run or not checked
 ----------------------
 
