@@ -202,6 +202,11 @@ Listed weaknesses:
   detailed routing took nine passes and about 3 h 10 min, stalling at 34
   violations in the west block's south for two passes. Where the buffers
   stand was not read.
+- The top carries about 14,000 hold cells after global routing (14,116
+  on run 38, 13,708 on run 37), 10,003 of them in front of scan inputs,
+  against about 12,300 flops. The tree and route stages repair hold to a
+  25 ps margin. A smaller margin on the shift paths has not been tried
+  (`runs/top_fixes_trial.rst`).
 - Cells cannot be added to or removed from the routed top: detailed
   routing, asked to route only the nets that an ECO had changed, reworked
   other nets and stopped twice on DRT-1231, a pin without an access point
