@@ -432,3 +432,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - n/a
      - n/a
      - top_fixes_trial
+   * - 41
+     - sge_top
+     - ``make signoff`` at ``d1a0004`` with the three fixes of run 40, from synthesis: global routing with no overflow (20.6%), the slew pass 130 buffers (one pin left at 329.7 ps), the endpoint step 17 buffers; figures are global routing's estimate (flow SDC); the ``sts_ready`` gain of placement taken back by three hold buffers; in detailed routing when this table was written, later stages not recorded
+     - -146.8
+     - n/a
+     - +16.9
+     - 0
+     - n/a
+     - n/a
+     - top_fixes_trial

@@ -93,6 +93,54 @@ and its global routing reads worst setup -53.7 ps where run 38's read
 -46.1 ps (flow SDC, same estimate). That difference comes from the tree
 stage's repair, which took another course, and not from the slew pass.
 
+The three together at global routing
+------------------------------------
+
+``make signoff`` at commit ``d1a0004`` (run 41) rebuilt the top from
+synthesis with all three changes, and global routing ended with no
+overflow (20.6% of resources, run 38: 23.1%). The slew pass before detailed
+routing inserted 130 buffers in 126 nets and left one pin over the limit
+(``place14945/A`` at 329.7 ps), and the route stage's endpoint step gave
+three ``u_cmd/push_data`` inputs 17 buffers for hold misses of up to
+-53.8 ps. The worst ``tck`` clock pin reads 54.7 ps at global routing's
+estimate. The ``sts_ready`` paths did not keep their gain:
+
+.. list-table:: Global routing's estimate, flow SDC, propagated clocks
+   :header-rows: 1
+
+   * - Worst setup
+     - Run 38
+     - Run 41
+   * - from ``sts_ready`` into ``u_cmd/outstanding``
+     - -34.8 ps
+     - -34.3 ps
+   * - from ``sts_ready`` into ``u_cmd/sts_data``
+     - -45.2 ps
+     - -43.3 ps
+   * - from ``sts_ready``, any endpoint
+     - -45.2 ps
+     - -75.5 ps (``u_cmd/answer_count[1]``)
+   * - whole design
+     - -46.1 ps
+     - -146.8 ps (``u_slice3/scan_in[1]``)
+
+Global routing's hold repair put three BUFx2 on the port's paths
+(``u_cmd/hold31009``, ``hold31016`` and ``hold31010``, 31.7, 41.0 and
+34.5 ps at SS), which took back what the RTL change gave. The paths
+from ``sts_ready`` sit in a narrow window: with a minimum input delay of
+0, hold at FF needs data delay to cover the 5% derates on about 770 ps of
+clock insertion plus the stage's 25 ps margin, and setup at SS loses the
+same derates from its 500 ps budget. Shortening the logic alone therefore
+moves the paths from setup into hold repair. What is left to weigh is the
+insertion delay itself (the west block's clock is padded to meet the far
+lanes), and the hold margin that the stages add on top of the 8 ps
+uncertainty. Neither was changed here.
+
+The worst path of run 41 at this stage is a scan path into
+``u_slice3/scan_in[1]``, which the flow SDC times at the core clock with
+the scan enables free. Run 38's global routing did not show it, and
+whether sign-off's modes time it was not read.
+
 Where the hold buffers stand
 ----------------------------
 
@@ -132,8 +180,10 @@ Not run or not checked
 ----------------------
 
 - None of the three changes has been through detailed routing, the ECO or
-  sign-off. The RTL change was taken only to placement, and the tree and
-  route changes were tried on run 38's placement without it.
-- Hold on the ``sts_ready`` paths with the RTL change was not measured.
+  sign-off. Run 41 was in detailed routing when this record was written,
+  and its later stages are not recorded here.
+- Hold on the ``sts_ready`` paths with the RTL change was not measured at
+  sign-off's corners, only through the hold cells that global routing
+  added.
 - Detailed routing's run time with 126 more buffers is unknown.
 - The bench runs on the new RTL in CI, with coverage and mutants.

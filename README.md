@@ -143,7 +143,12 @@ Open (each stands in `signoff/pending` with its figure):
   (500 ps budget) through nine levels of logic and two hold buffers. An
   ECO that removed the buffers on the routed database could not be routed
   (run 39, `runs/top_eco_route.rst`). The RTL fix above gains 56 to 83 ps
-  on these paths at placement (run 40).
+  on these paths at placement (run 40), but in a full build (run 41)
+  global routing's hold repair puts three buffers back on them, and they
+  read as before. With a minimum input delay of 0, hold at FF and setup
+  at SS both lose the 5% derates on about 770 ps of clock insertion, so
+  the insertion delay and the stages' 25 ps hold margin are what is left
+  to weigh.
 - Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
   route stage now repairs slew once more after global routing's timing
   repair, and leaves no pin over the limit at its estimate (run 40).
