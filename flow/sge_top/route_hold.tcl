@@ -10,6 +10,53 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# HOLD CELLS ON FAILING SETUP PATHS
+# Global routing's hold repair works to a 25 ps margin and may put its
+# cells on a net's shared part, ahead of a setup-critical load. On run 41
+# it put three BUFx2 on the sts_ready paths into u_cmd, and the worst of
+# them read -75.5 ps of setup. A hold cell on a path that fails setup is
+# removed here when every path behind it keeps the margin below without
+# its delay at the fast corner, and the endpoint step further down then
+# gives each register input still short of that margin cells of its own.
+# The paths are read before any cell is removed, since a removal frees them.
+set hold_margin 10.0
+set hold_cells {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[regexp {(^|/)hold[0-9]+$} $name] && [lsearch -exact $hold_cells $name] < 0} {
+      lappend hold_cells $name
+    }
+  }
+}
+set removed 0
+detailed_placement
+global_route -start_incremental
+foreach name $hold_cells {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  set hold [get_property $output slack_min]
+  if {$hold - $delay < $hold_margin} {
+    continue
+  }
+  remove_buffers [get_cells $name]
+  incr removed
+  utl::info FLW 957 [format "hold: %s removed, %.1f ps of hold behind it, %.1f ps through it" $name $hold $delay]
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 956 "hold: $removed cells removed from [llength $hold_cells] on failing setup paths"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # SLEW AFTER THE TIMING REPAIR
 # Global routing's setup repair follows its slew repair and removes
 # buffers. On run 38 it left u_link/_1691_/A at 357.7 ps at SS on global
@@ -19,7 +66,6 @@ estimate_parasitics -global_routing
 # dont-use list of its own, and without one the repair put HB1xp67 delay
 # cells in front of 85 slice pins.
 set_dont_use $::env(DONT_USE_CELLS)
-detailed_placement
 global_route -start_incremental
 repair_design -slew_margin 35
 detailed_placement
@@ -27,7 +73,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1
 
-set hold_margin 10.0
 set buffer_delay 12.0
 set buffer_setup 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
