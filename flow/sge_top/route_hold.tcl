@@ -1,12 +1,3 @@
-# HOLD AT THE ENDPOINT
-# Global routing's hold repair places its buffers where it can keep setup,
-# and on a net that also feeds a setup-critical load it may stop short. On
-# run 37 cmd_data[17] reached u_cmd/push_data[17] through two hold buffers
-# that it shares with an OR5 of the command decode, and the repair left the
-# register at -16.1 ps at FF. Each register input still short of the hold
-# margin gets buffers of its own between that split and the pin, as many
-# as the miss needs, where its setup has room for them. The new nets are
-# routed globally here, so detailed routing takes them with the rest.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -73,6 +64,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1
 
+# HOLD AT THE ENDPOINT
+# Global routing's hold repair places its buffers where it can keep setup,
+# and on a net that also feeds a setup-critical load it may stop short. On
+# run 37 cmd_data[17] reached u_cmd/push_data[17] through two hold buffers
+# that it shares with an OR5 of the command decode, and the repair left the
+# register at -16.1 ps at FF. Each register input still short of the hold
+# margin gets buffers of its own between that split and the pin, as many
+# as the miss needs, where its setup has room for them. The new nets are
+# routed globally here, so detailed routing takes them with the rest.
 set buffer_delay 12.0
 set buffer_setup 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
