@@ -136,10 +136,25 @@ insertion delay itself (the west block's clock is padded to meet the far
 lanes), and the hold margin that the stages add on top of the 8 ps
 uncertainty. Neither was changed here.
 
-The worst path of run 41 at this stage is a scan path into
-``u_slice3/scan_in[1]``, which the flow SDC times at the core clock with
-the scan enables free. Run 38's global routing did not show it, and
-whether sign-off's modes time it was not read.
+The route stage now removes such cells before detailed routing where
+every path behind them keeps 10 ps of hold, and its endpoint step then
+buffers the register inputs that need it (``a6a0482``). Run on run 41's
+global routes in a folder of our own, it removed ``hold31009`` and
+``hold31010`` and kept ``hold31016``, and the worst ``sts_ready`` path went
+from -75.5 to -18.2 ps, with hold on those paths at +17.7 ps or more
+(``u_cmd/outstanding[1]``) and the design's worst hold at +16.9 ps as
+before. Run 41 itself was started before this step and does not have it.
+
+The worst path of run 41 at this stage runs from the ``scan_in[7]`` port
+at the west end to ``u_slice3/scan_in[1]`` at the east end, about 650 um
+through eight repeaters, and the flow SDC times it at the core clock with
+the scan enables free (-146.8 ps, -225.8 ps after the slew pass, which
+left it alone). Sign-off times scan inputs in ``shift`` at 10 ns. Its
+165 um stretch along the south edge from ``wire31804`` (177.6, 7.0 um) to
+``place14945`` (342.7, 1.1 um), through the link and shared-memory port
+buffers, is the one pin that the slew pass left over the limit (329.7 ps).
+Placing ``scan_in[6]`` and ``scan_in[7]`` under ``u_slice3``, where their
+chains start, would remove the long wire. That pin change was not made.
 
 Where the hold buffers stand
 ----------------------------
