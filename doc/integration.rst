@@ -38,7 +38,8 @@ vectors. No parameter is exposed.
 * Neighbours: the pass-through bus enters on the north edge and leaves on
   the south edge, so the block that owns it sits to the north and its
   continuation to the south. Every other signal pin is on the south edge
-  between x = 0 and 272 um.
+  between x = 0 and 272 um, except six scan inputs in the next build (see
+  Pin map).
 * The 32 slice banks and the three top SRAMs are the kit's stand-in macros
   (``fakeregfile_128x64``, ``fakeram7_64x256``). They have LEF and Liberty
   views but no drawn layout, so their cells in the GDS are empty and must
@@ -133,6 +134,14 @@ M5 and M7.
      - M9
      - see Power
      - 40 straps each, 1.6 um wide
+
+The next build moves ``scan_in[7:2]`` east, each pair below the scan
+inputs of the slice whose chains it starts: ``scan_in[3:2]`` at x = 398.220
+and 398.460 um under ``u_slice1``, ``scan_in[5:4]`` at 526.092 and 526.332
+um under ``u_slice2`` and ``scan_in[7:6]`` at 653.964 and 654.204 um under
+``u_slice3``, all on M5, and the other west pins spread over the freed
+room. The views of run 38, which this map gives, still have all eight at
+the west end.
 
 The slice's own pins, for a flat or hierarchical analysis, are all on M5:
 ``pt_in[127:0]`` on the north edge from 36.780 to 85.260 um and

@@ -266,7 +266,8 @@ if {$level eq "sge_top"} {
   }
   judge [expr {[llength $slices] == 4 && ![llength $problems]}] slice_row "[llength $slices] slices $problems"
 
-  # Pass-through quarter s above and below slice s; every other pin west of
+  # Pass-through quarter s above and below slice s, scan_in[2s] and
+  # scan_in[2s + 1] below slice s from s = 1 on, and every other pin west of
   # the end of u_slice0, on the west block and the spine's west end.
   set astray {}
   foreach bterm [$block getBTerms] {
@@ -277,6 +278,11 @@ if {$level eq "sge_top"} {
     set box [$bterm getBBox]
     if {[regexp {^pt_(in|out)\[([0-9]+)\]$} $name -> direction bit]} {
       set slice [lindex $slices [expr {$bit / 128}]]
+      if {[$box xMin] < [lindex $slice 0] || [$box xMax] > [lindex $slice 1]} {
+        lappend astray $name
+      }
+    } elseif {[regexp {^scan_in\[([0-9]+)\]$} $name -> bit] && $bit >= 2} {
+      set slice [lindex $slices [expr {$bit / 2}]]
       if {[$box xMin] < [lindex $slice 0] || [$box xMax] > [lindex $slice 1]} {
         lappend astray $name
       }

@@ -102,6 +102,26 @@ foreach entry $slices {
   }
 }
 
+# Chain 2k + j starts in chain j of u_slice<k>, which the RTL feeds
+# straight from scan_in[2k + j]. The ports of slices 1 to 3 sit below their
+# slice's scan inputs, at its east end. From the west block the wire to
+# u_slice3 ran about 650 um along the south edge, and its repeater at
+# x = 270 um read 326.8 ps of slew on run 38, over the limit at every
+# corner.
+foreach entry $slices {
+  lassign $entry name inst
+  regexp {u_slice([0-3])} $name -> index
+  if {$index == 0} {
+    continue
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  for {set chain 0} {$chain < 2} {incr chain} {
+    set box [[[$inst getMaster] findMTerm scan_in\[$chain\]] getBBox]
+    set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
+    place_ports_on_edge [list scan_in\[[expr {2 * $index + $chain}]\]] south [expr {$x - 0.05}] [expr {$x + 0.05}] M5
+  }
+}
+
 set band_from $width
 set band_to 0
 lassign [$slice0 getLocation] slice0_x slice0_y
@@ -112,7 +132,7 @@ for {set bit 0} {$bit < 128} {incr bit} {
 }
 
 # The west block's pins are dense, so they alternate between M5 and M7.
-set west_pins [ports_in_order {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out*
+set west_pins [ports_in_order {clk rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in[0] scan_in[1] scan_out*
   cmd_valid cmd_ready cmd_data* sts_valid sts_ready sts_data*
   lnk_req_valid lnk_req_hdr* lnk_req_data* lnk_req_credit lnk_flush_req lnk_flush_done
   lnk_cpl_valid lnk_cpl_tag* lnk_cpl_data*}]
