@@ -153,8 +153,34 @@ left it alone). Sign-off times scan inputs in ``shift`` at 10 ns. Its
 165 um stretch along the south edge from ``wire31804`` (177.6, 7.0 um) to
 ``place14945`` (342.7, 1.1 um), through the link and shared-memory port
 buffers, is the one pin that the slew pass left over the limit (329.7 ps).
-Placing ``scan_in[6]`` and ``scan_in[7]`` under ``u_slice3``, where their
-chains start, would remove the long wire. That pin change was not made.
+The same path held run 38's ``place16153/A`` (326.8 ps at SS, over the
+limit at every corner), so it is the cause of two of the four slew pins
+seen on runs 38 and 41. ``scan_in[7:2]`` now sit below the scan inputs of
+slices 1 to 3, whose chains they start (``3ac1f9e``). From run 41's
+synthesis to placement in a folder of our own:
+
+.. list-table:: Arrival at the slices' scan inputs at placement, ideal clocks
+   :header-rows: 1
+
+   * - Pin
+     - Run 41
+     - With the ports moved
+   * - ``u_slice3/scan_in[1]``
+     - 852.8 ps
+     - 316.0 ps
+   * - ``u_slice2/scan_in[1]``
+     - 846.3 ps
+     - 320.1 ps
+   * - ``u_slice1/scan_in[0]``
+     - 702.0 ps
+     - 339.4 ps
+   * - ``u_slice0/scan_in[0]`` (still from the west)
+     - 560.8 ps
+     - 572.9 ps
+
+The floorplan check now holds each of these ports under its slice. It
+passes on that placement and fails on run 38's (six pins away from their
+slice).
 
 Where the hold buffers stand
 ----------------------------

@@ -151,7 +151,9 @@ Open (each stands in `signoff/pending` with its figure):
   to weigh.
 - Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
   route stage now repairs slew once more after global routing's timing
-  repair, and leaves no pin over the limit at its estimate (run 40).
+  repair (run 40). One more pin stood on the 650 um wire from `scan_in[7]`
+  to `u_slice3`, and `scan_in[7:2]` now sit under their slices, which
+  removes that wire (run 40).
 - Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
   slew limit at TT. The tree stage now isolates far `tck` groups with a
   buffer beside their leaf's buffer, which takes that pin from 86.2 to
