@@ -434,11 +434,21 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - top_fixes_trial
    * - 41
      - sge_top
-     - ``make signoff`` at ``d1a0004`` with the three fixes of run 40, from synthesis: global routing with no overflow (20.6%), the slew pass 130 buffers (one pin left at 329.7 ps), the endpoint step 17 buffers; figures are global routing's estimate (flow SDC); the ``sts_ready`` gain of placement taken back by three hold buffers; in detailed routing when this table was written, later stages not recorded
+     - ``make signoff`` at ``d1a0004`` with the three fixes of run 40, from synthesis: global routing with no overflow (20.6%), the slew pass 130 buffers (one pin left at 329.7 ps), the endpoint step 17 buffers; figures are global routing's estimate (flow SDC); the ``sts_ready`` gain of placement taken back by three hold buffers; stopped after detailed routing's first pass (31,526 violations in 28 min, run 38: 32,118 in 33 min) once the next two fixes were in
      - -146.8
      - n/a
      - +16.9
      - 0
+     - n/a
+     - n/a
+     - top_fixes_trial
+   * - 42
+     - sge_top
+     - ``make sge_top-final`` at ``3d2e603``, from the floorplan, with the five fixes of run 40 (``sts_ready`` RTL, ``tck`` near buffers, slew pass before detailed routing, hold-cell removal from failing setup paths, scan inputs under their slices); started at the end of the session, not recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - top_fixes_trial

@@ -220,9 +220,12 @@ on run 38 was not found.
 Not run or not checked
 ----------------------
 
-- None of the three changes has been through detailed routing, the ECO or
-  sign-off. Run 41 was in detailed routing when this record was written,
-  and its later stages are not recorded here.
+- None of the changes has been through detailed routing, the ECO or
+  sign-off. Run 41 was stopped after detailed routing's first pass (31,526
+  violations in 28 minutes, run 38: 32,118 in 33 minutes), once the hold
+  cell removal and the scan ports were in. Run 42, ``make sge_top-final``
+  at ``3d2e603`` with all five changes from the floorplan on, was started
+  at the end of the session and is not recorded here.
 - Hold on the ``sts_ready`` paths with the RTL change was not measured at
   sign-off's corners, only through the hold cells that global routing
   added.

@@ -34,10 +34,12 @@ failed on `levels`, because the slice's sign-off folder had been emptied by
 a stopped run, and the figures below are from its second, after the
 slice's (`runs/top_sixth_route.rst`). The run records are in `runs/`, the
 recorded sign-off figures in `runs/signoff.csv`. The present commit also
-holds three fixes for the top's open items, judged at placement and global
-routing (run 40, `runs/top_fixes_trial.rst`) but not yet routed, one of
-them in the RTL of `sge_cmd`. `make signoff` at this commit therefore
-builds a top that differs from run 38's.
+holds five fixes for the top's open items, judged at placement and global
+routing (runs 40 and 41, `runs/top_fixes_trial.rst`) but not yet routed:
+the RTL of `sge_cmd`, buffers for far `tck` groups, a slew repair and a
+removal of hold cells from failing setup paths before detailed routing,
+and the scan inputs under their slices. `make signoff` at this commit
+therefore builds a top that differs from run 38's.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
