@@ -147,10 +147,12 @@ Open (each stands in `signoff/pending` with its figure):
   (run 39, `runs/top_eco_route.rst`). The RTL fix above gains 56 to 83 ps
   on these paths at placement (run 40), but in a full build (run 41)
   global routing's hold repair puts three buffers back on them, and they
-  read as before. With a minimum input delay of 0, hold at FF and setup
-  at SS both lose the 5% derates on about 770 ps of clock insertion, so
-  the insertion delay and the stages' 25 ps hold margin are what is left
-  to weigh.
+  read as before. The route stage now removes such cells where the paths
+  behind them keep 10 ps of hold, which brings those paths to -18.2 ps at
+  global routing's estimate. With a minimum input delay of 0, hold at FF
+  and setup at SS both lose the 5% derates on about 770 ps of clock
+  insertion, so the insertion delay and the stages' 25 ps hold margin are
+  what is left to weigh.
 - Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
   route stage now repairs slew once more after global routing's timing
   repair (run 40). One more pin stood on the 650 um wire from `scan_in[7]`
