@@ -330,8 +330,7 @@ Test
 * Scan shift and BIST both run in simulation on the final netlist.
 * The scan ports have a fifth of the period on each side in every mode. At
   the top, the setup of ``scan_in`` is timed only in ``shift``: each chain
-  starts in a slice, up to 650 um from its port at the west end, which
-  cannot meet 1 ns, and with ``scan_en`` at 0 the scan inputs are
+  starts in a slice, and with ``scan_en`` at 0 the scan inputs are
   deselected. Sign-off's ``rtl`` and ``equiv`` checks match every register
   of the final netlists to the RTL with ``scan_en`` at 0, where ``scan_in``
   reaches no register, which proves the exception. Hold is timed in every
@@ -368,11 +367,12 @@ Floorplan
   The pass-through crosses the bank row on M5, and the write broadcast runs
   along it on M6.
 * Engine pins: ``pt_in`` on the north edge above each slice, ``pt_out`` on the
-  south edge below it, and every other pin on the south edge of the west
-  block and the spine's west end. A ``pt_in`` port, its buffer in the strip
-  and the slice pin below share one M5 track. Over each slice's pin band the
-  core grid's M5 straps are left out of the strip, since a strap pair is as
-  wide as the gap between two pins.
+  south edge below it, ``scan_in[2k + 1:2k]`` on the south edge below the
+  scan inputs of slice k for k = 1 to 3, and every other pin on the south
+  edge of the west block and the spine's west end. A ``pt_in`` port, its
+  buffer in the strip and the slice pin below share one M5 track. Over
+  each slice's pin band the core grid's M5 straps are left out of the
+  strip, since a strap pair is as wide as the gap between two pins.
 * Layers: the slice routes on M2 to M6 and its supply pins are its M6
   straps. The top routes signals up to M7, and M8 and M9 carry power only.
 
