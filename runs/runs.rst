@@ -444,11 +444,11 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - top_fixes_trial
    * - 42
      - sge_top
-     - ``make sge_top-final`` at ``3d2e603``, from the floorplan, with the five fixes of run 40 (``sts_ready`` RTL, ``tck`` near buffers, slew pass before detailed routing, hold-cell removal from failing setup paths, scan inputs under their slices); started at the end of the session, not recorded
+     - ``make sge_top-final`` at ``3d2e603``, from the floorplan, with the five fixes of run 40 (``sts_ready`` RTL, ``tck`` near buffers, slew pass before detailed routing, hold-cell removal from failing setup paths, scan inputs under their slices); global routing with no overflow (21.3%); figures before detailed routing at global routing's estimate (flow SDC): ``sts_ready`` -27.4 ps, no slew pin over, worst ``tck`` clock pin 44.3 ps; detailed routing started at the end of the session, later stages not recorded
+     - -77.4
      - n/a
-     - n/a
-     - n/a
-     - n/a
+     - +14.8
+     - 0
      - n/a
      - n/a
      - top_fixes_trial

@@ -220,6 +220,47 @@ on run 38 was not found.
 Not run or not checked
 ----------------------
 
+All five together
+-----------------
+
+Run 42 is ``make sge_top-final`` at ``3d2e603``, from the floorplan on,
+with all five changes. Its global routing ended with no overflow (21.3% of
+resources). Before detailed routing, the route stage removed two of the
+four hold cells on failing setup paths, its slew pass inserted 113
+buffers in 114 nets, and its endpoint step buffered eight
+``u_cmd/push_data`` inputs (hold up to -45.7 ps before). The same steps,
+run again on its global routes in a folder of our own, give:
+
+.. list-table:: Before detailed routing, global routing's estimate, flow SDC
+   :header-rows: 1
+
+   * - Item
+     - Run 38
+     - Run 42
+   * - Worst setup from ``sts_ready``
+     - -45.2 ps (``u_cmd/sts_data[45]``)
+     - -27.4 ps (``u_cmd/sts_data[38]``)
+   * - Worst setup, whole design
+     - -46.1 ps
+     - -77.4 ps (``u_slice3/pt_in[107]``)
+   * - Worst hold
+     - +16.5 ps
+     - +14.8 ps
+   * - Pins over the slew limit
+     - 1
+     - 0
+   * - Worst ``tck`` clock pin, SS
+     - 86.2 ps
+     - 44.3 ps
+   * - Worst ``clk`` clock pin, SS
+     - 58.7 ps
+     - 61.4 ps (``u_tag/edge1_data[334]``)
+
+The ``pt_in`` paths into ``u_slice3`` are new among the worst. Run 38's
+sign-off met them, and why they read 31 ps worse here than run 38's worst
+at this stage was not read. Sign-off judges clock-pin slew at TT, where
+the ``clk`` pin above was not measured.
+
 - None of the changes has been through detailed routing, the ECO or
   sign-off. Run 41 was stopped after detailed routing's first pass (31,526
   violations in 28 minutes, run 38: 32,118 in 33 minutes), once the hold
