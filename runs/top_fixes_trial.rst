@@ -238,7 +238,7 @@ run again on its global routes in a folder of our own, give:
      - Run 38
      - Run 42
    * - Worst setup from ``sts_ready``
-     - -45.2 ps (``u_cmd/sts_data[45]``)
+     - -45.2 ps (into ``u_cmd/sts_data``)
      - -27.4 ps (``u_cmd/sts_data[38]``)
    * - Worst setup, whole design
      - -46.1 ps
