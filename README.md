@@ -90,7 +90,8 @@ copies, and the command counters counting a status word a cycle after it
 leaves, `runs/top_eco.rst`). The third, for run 38's setup miss at
 `sts_ready`, forms `sge_cmd`'s outstanding count and next status word
 ahead of `sts_ready` (`afb0cf4`). It is proven equivalent to the previous
-module and has been taken only to placement.
+module and has been taken through global routing (runs 41 and 42), not yet
+through detailed routing.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
@@ -149,15 +150,16 @@ Open (each stands in `signoff/pending` with its figure):
   global routing's hold repair puts three buffers back on them, and they
   read as before. The route stage now removes such cells where the paths
   behind them keep 10 ps of hold, which brings those paths to -18.2 ps at
-  global routing's estimate. With a minimum input delay of 0, hold at FF
+  global routing's estimate (-27.4 ps in run 42, with every fix in). With a minimum input delay of 0, hold at FF
   and setup at SS both lose the 5% derates on about 770 ps of clock
   insertion, so the insertion delay and the stages' 25 ps hold margin are
   what is left to weigh.
 - Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
   route stage now repairs slew once more after global routing's timing
-  repair (run 40). One more pin stood on the 650 um wire from `scan_in[7]`
-  to `u_slice3`, and `scan_in[7:2]` now sit under their slices, which
-  removes that wire (run 40).
+  repair (run 40). One of the three (`place16153/A`) stood on the 650 um
+  wire from `scan_in[7]` to `u_slice3`, and `scan_in[7:2]` now sit under
+  their slices, which removes that wire (run 40). Run 42 has no pin over
+  the limit before detailed routing.
 - Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
   slew limit at TT. The tree stage now isolates far `tck` groups with a
   buffer beside their leaf's buffer, which takes that pin from 86.2 to
