@@ -163,7 +163,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
   slew limit at TT. The tree stage now isolates far `tck` groups with a
   buffer beside their leaf's buffer, which takes that pin from 86.2 to
-  under 59 ps at global routing's estimate (run 40).
+  under 59 ps at global routing's estimate (run 40; 44.3 ps for the worst
+  `tck` pin in run 42). Run 42's worst `clk` pin reads 61.4 ps at SS at
+  that stage, which sign-off will judge at TT.
 - Flat timing fails on the same `sts_ready` paths (-18.9 ps at 7
   endpoints). Every path across the slice boundary is met, and the slice
   views are nowhere more than 2 ps optimistic.
