@@ -706,9 +706,10 @@ pending list, and the project's README (Status) gives their history.
 * Slew: three pins over the 320 ps limit at SS (worst 344.7 ps at
   ``u_link/_1691_/A``), one of them also at TT and FF.
 * Clocks: one ``tck`` leaf is 0.3 ps over the clock-pin slew limit at TT.
-* Fixes for these three are in the RTL and the flow and were judged at
-  placement and global routing (run 40). They are not in these views,
-  which are run 38's.
+* Fixes for these three are in the RTL, the floorplan and the flow, and
+  were judged at placement and global routing (runs 40 to 42). They are
+  not in these views, which are run 38's, and have not been through
+  detailed routing or sign-off.
 * Drop: sign-off's figure is listed with a 'tool:' reason, because it
   measures the spreading from the slices' supply straps (see Power), not
   the top's grid. The own check, which stands in for it, meets the top's
