@@ -441,10 +441,13 @@ give 0.3% to the slice and 2.1% to the top.
 
 What routing leaves over a limit is repaired on the routed database by
 threshold swaps alone: LVT on failing setup paths and on the drivers of
-slow nets, RVT on short paths where setup has room. An ASAP7 cell's RVT
-and LVT views differ only in their implant layers, so no wire moves and no
-routing step follows. Sign-off reads only the RVT and LVT libraries, so
-SLVT is not used. Repairs that add or remove cells are made before
+slow nets, SLVT on paths that still fail where hold keeps 5 ps, and RVT on
+short paths where setup has room. An ASAP7 cell's three views have the
+same size and pins in the kit's LEF and differ only in their implant
+layers, so no wire moves and no routing step follows. The specification
+allows SLVT on up to 35% of cells, and these swaps use it on a few. Sign-off
+reads the libraries of every threshold that the netlist uses. Repairs that
+add or remove cells are made before
 detailed routing. An ECO that removed hold buffers and split slow nets on
 the routed database, and then routed the changed nets incrementally,
 stopped twice in detailed routing on nets that it had not changed

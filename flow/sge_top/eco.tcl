@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The database holds only the LVT and RVT cells that synthesis read, so the
+# SLVT cells are added for the swaps below.
+if {[[ord::get_db] findMaster INVx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set block [ord::get_db_block]
 
 # THRESHOLD SWAPS ONLY
@@ -12,8 +18,9 @@ set block [ord::get_db_block]
 # layers (same size, same pins), so the routed wires stay as they are and
 # no routing step follows. It repairs setup by making cells on failing
 # paths LVT, slew by making the drivers of slow nets LVT, and hold by
-# making cells on short paths RVT where their setup has room. Sign-off
-# reads the RVT and LVT libraries only, so SLVT is not used.
+# making cells on short paths RVT where their setup has room. A path that
+# still misses with every cell LVT gets SLVT cells, which have the same
+# size and pins in the kit's LEF.
 proc report_slack {label} {
   puts "$label:"
   report_worst_slack -max -digits 1
@@ -54,7 +61,7 @@ proc vt_twin {inst vt} {
     return ""
   }
   set cells [get_lib_cells -quiet */${base}_ASAP7_75t_$vt]
-  if {[llength $cells] == 0} {
+  if {[llength $cells] == 0 || [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt] eq "NULL"} {
     return ""
   }
   return [lindex $cells 0]
@@ -124,6 +131,46 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 
 report_worst_slack -max -digits 1
 
+# SLVT
+# Cells on paths still short of the setup margin are made SLVT, worst
+# paths first. On run 38 these were the sts_ready paths into u_cmd, whose
+# minimum input delay of 0 also makes them short for hold at FF, so a swap
+# is undone where a path through the cell would keep less than the hold
+# floor.
+set hold_floor 5.0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set changed 0
+  set undone 0
+  foreach inst [paths_cells [find_timing_paths -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]] {
+    set name [$inst getName]
+    set before [[$inst getMaster] getName]
+    if {![swap $inst SL]} {
+      continue
+    }
+    set hold ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "" && $hold < $hold_floor} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+      incr undone
+    } else {
+      incr changed
+    }
+  }
+  utl::info FLW 999 "SLVT pass $pass: $changed cells made SLVT, $undone kept for hold"
+  if {$changed == 0} {
+    break
+  }
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # SLEW
 # A net with a pin over its slew limit gets an LVT driver, which is a
 # little stronger. The pins are read from the slew report.
@@ -150,6 +197,7 @@ report_worst_slack -max -digits 1
 # A cell on a path that misses hold is made RVT if every path through it
 # keeps the setup margin; the swap is undone otherwise.
 set changed 0
+set made_rvt [dict create]
 foreach inst [paths_cells [find_timing_paths -path_delay min -group_path_count 200 \
     -endpoint_path_count 1 -slack_max 0 -sort_by_slack]] {
   set name [$inst getName]
@@ -168,9 +216,31 @@ foreach inst [paths_cells [find_timing_paths -path_delay min -group_path_count 2
     replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
   } else {
     incr changed
+    dict set made_rvt $name $before
   }
 }
 utl::info FLW 989 "hold: $changed cells made RVT"
+
+# Each swap above is judged on its own output pins alone, so the cells made
+# RVT are checked once more together, on a full timing update, and a cell
+# on a path that now misses setup is put back.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::delays_invalid
+  set restored 0
+  foreach inst [paths_cells [find_timing_paths -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]] {
+    set name [$inst getName]
+    if {[dict exists $made_rvt $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $made_rvt $name]] 0]
+      dict unset made_rvt $name
+      incr restored
+    }
+  }
+  utl::info FLW 903 "hold pass $pass: $restored cells put back for setup"
+  if {$restored == 0} {
+    break
+  }
+}
 
 sta::delays_invalid
 report_slack "after the threshold swaps"
