@@ -135,7 +135,7 @@ M5 and M7.
      - see Power
      - 40 straps each, 1.6 um wide
 
-The next build moves ``scan_in[7:2]`` east, each pair below the scan
+From run 43 on, the build places ``scan_in[7:2]`` east, each pair below the scan
 inputs of the slice whose chains it starts: ``scan_in[3:2]`` at x = 398.220
 and 398.460 um under ``u_slice1``, ``scan_in[5:4]`` at 526.092 and 526.332
 um under ``u_slice2`` and ``scan_in[7:6]`` at 653.964 and 654.204 um under
@@ -696,28 +696,28 @@ Points to note in the views:
 Open items and estimates
 ------------------------
 
-The top's sign-off of run 38 is OPEN, with 25 checks passing and four open
-(ir, slack, clocks and electrical). These items stand in the sign-off
-pending list, and the project's README (Status) gives their history.
+The hand-off views below are run 38's. Run 43, the latest full build,
+holds the fixes for run 38's slack, slew and clock items, and its
+sign-off leaves two items open, which stand in the sign-off pending list.
+The project's README (Status) gives their history. The views have not
+been built from run 43.
 
-* Slack: setup is 23.5 ps short at SS in ``func`` and ``mbist`` at 13
-  ``u_cmd`` registers, all fed by ``sts_ready`` (500 ps budget). Hold is
-  met at every corner, and every output meets its budget.
-* Slew: three pins over the 320 ps limit at SS (worst 344.7 ps at
-  ``u_link/_1691_/A``), one of them also at TT and FF.
-* Clocks: one ``tck`` leaf is 0.3 ps over the clock-pin slew limit at TT.
-* Fixes for these three are in the RTL, the floorplan and the flow, and
-  were judged at placement and global routing (runs 40 to 42). They are
-  not in these views, which are run 38's, and have not been through
-  detailed routing or sign-off.
+* Slack: on run 43 setup is 29.6 ps short at SS in ``func`` and
+  ``mbist`` at 17 inputs of ``u_slice3``, 16 of them ``pt_in`` bits
+  (400 ps budget), because that slice's clock pin arrives early. Hold is
+  met at every corner, and every output meets its budget. The ``sts_ready``
+  miss of run 38 (23.5 ps) is met on run 43.
+* Slew and clocks: run 38 had three pins over the 320 ps limit at SS and
+  one ``tck`` leaf 0.3 ps over the clock-pin slew limit at TT. Run 43 has
+  none.
 * Drop: sign-off's figure is listed with a 'tool:' reason, because it
   measures the spreading from the slices' supply straps (see Power), not
   the top's grid. The own check, which stands in for it, meets the top's
   2.1% share on both rails.
-* Flat timing (``tests/run_flat_timing.sh``, run 38) fails on the
-  ``sts_ready`` paths (18.9 ps of setup, 7 endpoints). Hold is met, every
-  path across the slice boundary is met, and no slice view is optimistic
-  by more than 2 ps.
+* Flat timing (``tests/run_flat_timing.sh``) fails on run 38 on the
+  ``sts_ready`` paths (18.9 ps of setup, 7 endpoints), and on run 43 on
+  two ``pt_in`` paths into ``u_slice3`` (4.4 ps). Hold is met, and no
+  slice view is optimistic by more than 2 ps.
 * The crossings and structure checks list the test access reset and the
   scan data in the functional modes with reasons, which the sign-off
   command does not verify.

@@ -15,8 +15,8 @@ sign-off's, and its DRC column gives sign-off's drc check, as do those of
 runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
-run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
-38's are sign-off's.
+run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's
+and 43's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - top_fixes_trial
    * - 42
      - sge_top
-     - ``make sge_top-final`` at ``3d2e603``, from the floorplan, with the five fixes of run 40 (``sts_ready`` RTL, ``tck`` near buffers, slew pass before detailed routing, hold-cell removal from failing setup paths, scan inputs under their slices); global routing with no overflow (21.3%); figures before detailed routing at global routing's estimate (flow SDC): ``sts_ready`` -27.4 ps, no slew pin over, worst ``tck`` clock pin 44.3 ps; detailed routing started at the end of the session, later stages not recorded
+     - ``make sge_top-final`` at ``3d2e603``, from the floorplan, with the five fixes of run 40 (``sts_ready`` RTL, ``tck`` near buffers, slew pass before detailed routing, hold-cell removal from failing setup paths, scan inputs under their slices); global routing with no overflow (21.3%); figures before detailed routing at global routing's estimate (flow SDC): ``sts_ready`` -27.4 ps, no slew pin over, worst ``tck`` clock pin 44.3 ps; detailed routing was still running when its work folder was lost with the machine, so nothing after global routing is known
      - -77.4
      - n/a
      - +14.8
@@ -452,3 +452,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's and
      - n/a
      - n/a
      - top_fixes_trial
+   * - 43
+     - sge_top
+     - ``make signoff`` from an empty build folder at ``b76ea19`` with the five fixes of runs 40 to 42, the ECO stage with the SLVT step of ``11b6b81``; slice SIGNOFF PASS as on run 24; top: no overflow (21.3%), no violation after detailed routing's ninth pass (2 h 56 min), ECO (107 cells LVT, 38 SLVT), GDS; sign-off FAIL only on the stale pending rows of electrical and clocks (no pin over a slew limit, clock-pin slew 47.3 ps at TT), which were removed; open: slack (-29.6 ps at 17 inputs of ``u_slice3``, ``pt_in`` and ``ln_mode``; ``sts_ready`` met at +31.8 ps), ir ('tool:' row, 3.34% and 2.72%); own checks: 9 of 10 pass, flat timing fails (-4.4 ps, two ``pt_in`` paths into ``u_slice3``), own drop 1.33% and 1.35%
+     - -29.6
+     - -229
+     - +1.6
+     - 0
+     - 0 (sign-off)
+     - 9,927
+     - top_seventh_route

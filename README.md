@@ -15,31 +15,24 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um), run 38: the west block with the
+The routed top (656.0 x 104.8 um), run 43: the west block with the
 descriptor queue and the tag tables, the four slices under the strip of
 `pt_in` port buffers along the north edge, and the spine band below them.
-It is routed to GDS; its sign-off is open on four checks, one of them the
+It is routed to GDS; its sign-off is open on two checks, one of them the
 command's drop model.
 
 ## Targets and results
 
-The slice's figures come from its full sign-off of run 24 (SIGNOFF PASS)
-on the build of commit `a8838df`, run again on the present build of its
-GDS at commit `0d6244f` (SIGNOFF PASS). The top's figures come from run 38:
-`make signoff` at commit `0d6244f` (the flow and configuration of that
-commit, with the open items of this one), which built the slice's views
-again and the top from synthesis to GDS, then the sign-off of both levels
-and `bash tests/run_own_signoff.sh`. The top's first sign-off of run 38
-failed on `levels`, because the slice's sign-off folder had been emptied by
-a stopped run, and the figures below are from its second, after the
-slice's (`runs/top_sixth_route.rst`). The run records are in `runs/`, the
-recorded sign-off figures in `runs/signoff.csv`. The present commit also
-holds five fixes for the top's open items, judged at placement and global
-routing (runs 40 and 41, `runs/top_fixes_trial.rst`) but not yet routed:
-the RTL of `sge_cmd`, buffers for far `tck` groups, a slew repair and a
-removal of hold cells from failing setup paths before detailed routing,
-and the scan inputs under their slices. `make signoff` at this commit
-therefore builds a top that differs from run 38's.
+The figures come from run 43: `make signoff` from an empty build folder,
+started at commit `b76ea19`, whose top ECO stage ran with the SLVT step of
+commit `11b6b81` (`runs/top_seventh_route.rst`). It built both levels from
+synthesis to GDS, ran the sign-off of both, and `bash
+tests/run_own_signoff.sh`. The slice's sign-off gave SIGNOFF PASS with
+the figures of its run 24. The top's gave SIGNOFF FAIL only because
+two pending rows, electrical and clocks, had nothing left to fail under
+them. Those rows are removed, and the top stands open on slack and on the
+command's drop model. The run records are in `runs/`, the recorded
+sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -49,49 +42,48 @@ therefore builds a top that differs from run 38's.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, runs 24 and 37 |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, run 43 |
 | Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 26 and 16 | same |
 | Gate simulation from four start states | 24 of 24 runs pass at each level | same |
-| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, run 24 |
+| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, runs 24 and 43 |
 | Slice hold at FF | +1.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 39.4 ps | same |
 | Slice clock-pin slew at TT, at most 60 ps | 36.8 ps | same |
-| Slice power at the workload | 30.95 mW | slice sign-off, present GDS |
+| Slice power at the workload | 30.95 mW | same |
 | Slice static drop, 0.3% a rail | 0.19% (VDD), 0.21% (VSS) | same |
-| Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | slice sign-off, run 24 |
+| Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 38 |
-| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 38 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 43 |
+| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 43 |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan |
-| Top global routing | no overflow (23.1% of resources) | run 38 |
-| Top detailed routing | no violation after the ninth pass (about 3 h 10 min) | run 38 |
-| Top DRC, LVS, routing check | clean | top sign-off, run 38 |
-| Top setup at SS, 1.0 GHz | **-23.5 ps** at 13 registers, all fed by `sts_ready` (500 ps budget) into `u_cmd`, func and mbist; every output met | same |
-| Top hold at FF | +0.3 ps | same |
-| Top slew | **3 pins** at SS (worst 344.7 ps against 320), one at TT and FF (323 ps) | same |
-| Top port skew, at most 50 ps | 33.7 ps at SS, 24.5 ps at TT, 27.6 ps at FF | same |
-| Top clock-pin slew at TT, at most 60 ps | **60.3 ps** at one `tck` leaf (`u_tap/dr[17]`) | same |
-| Engine power at the workload | 184.2 mW | top sign-off, run 38 |
-| Top static drop, 2.1% a rail | VDD 1.12%, VSS 1.43% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 38 |
-| Flat timing across both levels | setup **-18.9 ps** at 7 endpoints (the `sts_ready` paths); hold +0.3 ps; every path across the slice boundary met; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 38 |
-| SLVT share, at most 35% of cells | 0% slice, 0% top | `tests/vt_share.tcl` |
+| Top global routing | no overflow (21.3% of resources) | run 43 |
+| Top detailed routing | no violation after the ninth pass (2 h 56 min) | run 43 |
+| Top DRC, LVS, routing check | clean | top sign-off, run 43 |
+| Top setup at SS, 1.0 GHz | **-29.6 ps** at 17 inputs of `u_slice3`, 16 of them from `pt_in` (400 ps budget), func and mbist; `sts_ready` +31.8 ps; every output met | same |
+| Top hold at FF | +1.6 ps | same |
+| Top slew and capacitance | no pin over at any corner | same |
+| Top port skew, at most 50 ps | 32.4 ps at SS, 30.4 ps at TT, 33.0 ps at FF | same |
+| Top clock-pin slew at TT, at most 60 ps | 47.3 ps (`u_tag/edge1_data[334]`) | same |
+| Engine power at the workload | 181.1 mW | top sign-off, run 43 |
+| Top static drop, 2.1% a rail | VDD 1.33%, VSS 1.35% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 43 |
+| Flat timing across both levels | setup **-4.4 ps** at 2 endpoints (`pt_in[491]` and `pt_in[483]` into `u_slice3`'s pass-through registers); hold +1.6 ps; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 43 |
+| SLVT share, at most 35% of cells | 0% slice, 0.1% top (38 of 66,021 cells) | `tests/vt_share.tcl`, run 43 |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 24, and again on the present build of its GDS at
-commit `0d6244f`. The top is routed to GDS and is not signed off. On run
-38 its sign-off gives SIGNOFF OPEN with 25 checks passing: slack, electrical and clocks are open
-(below). The RTL is frozen at commit `19bd59d`. A later change to it needs
-a reason from a report, a review or a failing test. There are three since.
-Two are laid out since run 34 (the output FIFO's read select in nine
-copies, and the command counters counting a status word a cycle after it
-leaves, `runs/top_eco.rst`). The third, for run 38's setup miss at
-`sts_ready`, forms `sge_cmd`'s outstanding count and next status word
-ahead of `sts_ready` (`afb0cf4`). It is proven equivalent to the previous
-module and has been taken through global routing (runs 41 and 42), not yet
-through detailed routing.
+SIGNOFF PASS on run 43, as on run 24. The top is routed to GDS and is not
+signed off. On run 43 its sign-off passes every check but slack and ir,
+once the two stale pending rows are removed (below). The RTL is frozen at
+commit `19bd59d`. A later change to it needs a reason from a report, a
+review or a failing test. There are three since. Two are laid out since
+run 34 (the output FIFO's read select in nine copies, and the command
+counters counting a status word a cycle after it leaves,
+`runs/top_eco.rst`). The third, for run 38's setup miss at `sts_ready`,
+forms `sge_cmd`'s outstanding count and next status word ahead of
+`sts_ready` (`afb0cf4`). It is proven equivalent to the previous module
+and is laid out in run 43.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
@@ -110,10 +102,22 @@ Closed:
   every one of its sign-off checks passing. Its own hold repair keeps
   10 ps beyond the hold uncertainty, more than the 4 to 6 ps that flat
   timing loses inside a block.
-- The top's routing (run 38): no overflow and no violation after detailed
-  routing's ninth pass. drc, lvs, routing, parasitics, grid, power, ir,
+- The top's routing (run 43): no overflow and no violation after detailed
+  routing's ninth pass. drc, lvs, routing, parasitics, grid, power,
   gatesim, equiv, rtl, crossings, structure, sdc, constrained, exceptions,
   corners, macros, levels, goals, bench, coverage and mutants pass.
+- The top's slew and clocks (run 43). No pin is over a slew or
+  capacitance limit at any corner: the route stage repairs slew once more
+  after global routing's timing repair, and `scan_in[7:2]` sit under their
+  slices, which removes the 650 um wire to `u_slice3`. The worst clock pin
+  reads 47.3 ps at TT, since the tree stage gives far `tck` groups a
+  buffer beside their leaf's buffer. The electrical and clocks items
+  passed with their pending rows still in place, which alone made the
+  sign-off's verdict FAIL, and those rows are removed.
+- The `sts_ready` paths of run 38 (-23.5 ps) are met at +31.8 ps: the RTL
+  change above, the route stage's removal of hold cells from failing setup
+  paths, and SLVT swaps in the ECO on paths still short with every cell
+  LVT (38 cells, `runs/top_seventh_route.rst`).
 - Port skew and hold at the top. Sign-off's extraction put the lanes up
   to 52 ps after the west block on run 37, where the tree stage's
   estimate had them level, because it lumps each trunk wire's coupling at
@@ -121,7 +125,8 @@ Closed:
   gated groups in two passes, and the ECO trims what is left on the
   extracted tree. Port skew fell from 53.3 to 33.7 ps at SS and from 54.7
   to 27.6 ps at FF, and hold is met at every corner
-  (`runs/top_sixth_route.rst`).
+  (`runs/top_sixth_route.rst`). Run 43: 32.4 ps at SS, 33.0 ps at FF,
+  hold +1.6 ps.
 - The top's drop. The M5 straps between the `pt_in` pins, laid out in run
   38, took the own check (`tests/run_own_ir.sh`, each slice's power spread
   over its cells) from 2.60% and 2.71% to 1.12% on VDD and 1.43% on VSS,
@@ -139,41 +144,29 @@ Closed:
   derate bounds, netlists, SPEF, the SDCs as committed and resolved at
   each corner, voltage files) and the drop results per rail with their
   maps (`flow/scripts/ir_report.py`). It ran against run 38 in 26 minutes
-  and wrote every view of both levels.
+  and wrote every view of both levels. It has not been run on run 43.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slack: setup -23.5 ps at 13 `u_cmd` registers, all fed by `sts_ready`
-  (500 ps budget) through nine levels of logic and two hold buffers. An
-  ECO that removed the buffers on the routed database could not be routed
-  (run 39, `runs/top_eco_route.rst`). The RTL fix above gains 56 to 83 ps
-  on these paths at placement (run 40), but in a full build (run 41)
-  global routing's hold repair puts three buffers back on them, and they
-  read as before. The route stage now removes such cells where the paths
-  behind them keep 10 ps of hold, which brings those paths to -18.2 ps at
-  global routing's estimate (-27.4 ps in run 42, with every fix in). With a minimum input delay of 0, hold at FF
-  and setup at SS both lose the 5% derates on about 770 ps of clock
-  insertion, so the insertion delay and the stages' 25 ps hold margin are
-  what is left to weigh.
-- Slew: three pins over at SS (worst 344.7 ps at `u_link/_1691_/A`). The
-  route stage now repairs slew once more after global routing's timing
-  repair (run 40). One of the three (`place16153/A`) stood on the 650 um
-  wire from `scan_in[7]` to `u_slice3`, and `scan_in[7:2]` now sit under
-  their slices, which removes that wire (run 40). Run 42 has no pin over
-  the limit before detailed routing.
-- Clocks: one `tck` leaf (`u_tap/dr[17]`) is 0.3 ps over the clock-pin
-  slew limit at TT. The tree stage now isolates far `tck` groups with a
-  buffer beside their leaf's buffer, which takes that pin from 86.2 to
-  under 59 ps at global routing's estimate (run 40; 44.3 ps for the worst
-  `tck` pin in run 42). Run 42's worst `clk` pin reads 61.4 ps at SS at
-  that stage, which sign-off will judge at TT.
-- Flat timing fails on the same `sts_ready` paths (-18.9 ps at 7
-  endpoints). Every path across the slice boundary is met, and the slice
-  views are nowhere more than 2 ps optimistic.
+- Slack: setup -29.6 ps at SS at 17 inputs of `u_slice3`, 16 of them
+  from `pt_in` through their port buffers (400 ps budget) and one from
+  lane 3 (`ln_mode[0]`, -4.9 ps). `u_slice3`'s clock pin comes too early.
+  The tree stage counts each trunk wire 12 ps late, from run 37's
+  extraction, and `u_slice3` stands behind five of them. The check also
+  gets no reconvergence credit between the ports' reference register and
+  the slice's pin (39.5 ps of shared trunk). The next tree is to take its
+  allowance from run 43's extraction.
+- Drop: sign-off's ir item reads VDD 3.34% and VSS 2.72%, the figures of
+  runs 37 and 38, because it takes each slice's power in at the slice's
+  supply straps on its centre line ('tool:' row). The own check stands in
+  for it and passes on run 43 (VDD 1.33%, VSS 1.35%, with each slice's
+  power spread over its cells).
+- Flat timing fails on two of the same `pt_in` paths (-4.4 ps), 25 ps
+  better than sign-off reads them on the slice's view. Hold is met, and no
+  slice view is more than 2 ps optimistic at any pin.
 
-The other own checks pass on run 38: scan shift, BIST on the final
+The other own checks pass on run 43: scan shift, BIST on the final
 netlists, clock report, Vt share, drop per rail, latency, four-state
 reset and both floorplans.
-
 
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
@@ -211,8 +204,16 @@ Listed weaknesses:
 
 - The tree stage's allowance of 12 ps for each trunk wire is measured on
   one run (run 37's extraction) and holds only while the trunk's wires and
-  their neighbours stay as they are. The ECO's clock trim can only delay
-  registers (RVT pads), so a lane that comes out late is not trimmed.
+  their neighbours stay as they are. On run 43 it left `u_slice3`'s clock
+  pin early, which is the open setup miss. The ECO's clock trim can only
+  delay registers (RVT pads), so a lane that comes out late is not
+  trimmed, and it judges only port registers: on run 43 its one RVT pad
+  took the worst setup from -32.8 to -39.5 ps on the ECO's view.
+- A trial of the ECO on estimated wires (global routes) misread its own
+  swaps, since a swapped cell's nets lost their wire load in that session.
+  On extracted wires the loads stay (checked on the slice), so the ECO
+  stage itself is not affected, but ECO trials must be judged in a new
+  session.
 - Run 38's route stage added 775 hold buffers (run 37: 21), and its
   detailed routing took nine passes and about 3 h 10 min, stalling at 34
   violations in the west block's south for two passes. Where the buffers
