@@ -142,8 +142,13 @@ every trunk wire that the lane's clock crosses 12 ps late, as run 37's
 extraction showed. ``u_slice3`` sits behind five of them, so its clock pin
 is built about 60 ps early, and both of its failing input kinds want it
 later. The ``ln_mode`` miss says that slice 3 now stands early against its
-own lane too. The next tree is to take its allowance from run 43's
-extraction. The ECO cannot delay ``u_slice3``'s clock pin by more than a
+own lane too. The tree stage's log puts slice 3's registers at 779.6 ps,
+which with the view's insertion of 269.6 ps and the allowance of 60 ps
+leaves 450.0 ps at ``u_slice3/clk`` on its estimate. Sign-off's early
+arrival there, 412.8 ps, is about 456 ps late, so on this run the trunk to
+slice 3 came out only about 6 ps later than the estimate, where run 37's
+came out 48.9 ps later at ``clkbuf_trunk_5/A``. The next tree is to take
+its allowance from run 43's extraction, lane by lane. The ECO cannot delay ``u_slice3``'s clock pin by more than a
 few picoseconds, since it only swaps thresholds, and it was not tried.
 
 Own checks
@@ -171,7 +176,9 @@ Not run or not read
 -------------------
 
 - Where the trunk's extraction differs from the tree stage's estimate on
-  this run was not measured repeater by repeater, as it was for run 37.
+  this run was not measured repeater by repeater, as it was for run 37,
+  and why it differs from run 37's by so much was not found. The 456 ps
+  above is the early figure scaled by the derates, not a late report.
   A probe on the tree stage's database read other figures than the stage
   itself, since it lacks the stage's clock wire settings, and was set
   aside.
