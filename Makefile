@@ -94,7 +94,7 @@ $(eval $(call stage_rule,$(1),place,floorplan,$(TIMING_VIEWS_$(1)) $(wildcard fl
   flow/common/report.tcl flow/common/supplies.tcl flow/common/place_repair.tcl,\
   do-place,$(call results,$(1))/3_place.odb,\
   $(call orfs_script,$(1),flow/common/report.tcl)))
-$(eval $(call stage_rule,$(1),cts,place,flow/$(1)/cts.tcl $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cells.tcl) flow/common/cts.mk \
+$(eval $(call stage_rule,$(1),cts,place,flow/$(1)/cts.tcl $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cells.tcl flow/$(1)/clock_offsets.tcl) flow/common/cts.mk \
   flow/common/gates.tcl,\
   do-cts,$(call results,$(1))/4_cts.odb))
 $(eval $(call stage_rule,$(1),route,cts,$(ROUTE_INPUTS_$(1)),\
@@ -148,6 +148,26 @@ FINAL_ARGS_sge_top := PRE_FINAL_REPORT_TCL=$(ROOT)/flow/sge_top/final_pre.tcl
 
 $(eval $(call level_rules,sge_slice))
 $(eval $(call level_rules,sge_top))
+
+# CLOCK OFFSETS
+# The tree stage aligns its regions on estimated wires, and offsets each by
+# what a finished top's extraction added (flow/sge_top/clock_offsets.tcl,
+# committed). This measures both on the present build: the tree stage's
+# database on its own estimate, and the final one on CLOCK_SPEF, sign-off's
+# SS extraction by default. CLOCK_RUN names the run for the file's header.
+CLOCK_SPEF ?= $(ROOT)/build/signoff/sge_top/parasitics/SS.spef
+.PHONY: sge_top-clock-offsets
+sge_top-clock-offsets:
+	@test -n "$(CLOCK_RUN)" || { echo "give CLOCK_RUN='run N'"; exit 1; }
+	@test -f "$(CLOCK_SPEF)" || { echo "no $(CLOCK_SPEF)"; exit 1; }
+	SGE_ARRIVAL_DB=4_cts.odb SGE_ARRIVAL_SDC=4_cts.sdc SGE_ARRIVAL_SPEF=none \
+	  SGE_ARRIVAL_OUT=$(BUILD)/sge_top/arrivals_estimate.txt \
+	  $(call orfs_script,sge_top,flow/sge_top/clock_arrivals.tcl) RUN_LOG_NAME_STEM=arrivals_estimate
+	SGE_ARRIVAL_DB=6_final.odb SGE_ARRIVAL_SDC=6_final.sdc SGE_ARRIVAL_SPEF=$(CLOCK_SPEF) \
+	  SGE_ARRIVAL_OUT=$(BUILD)/sge_top/arrivals_extracted.txt \
+	  $(call orfs_script,sge_top,flow/sge_top/clock_arrivals.tcl) RUN_LOG_NAME_STEM=arrivals_extracted
+	$(PYTHON) flow/scripts/clock_offsets.py $(BUILD)/sge_top/arrivals_estimate.txt \
+	  $(BUILD)/sge_top/arrivals_extracted.txt "$(CLOCK_RUN)" flow/sge_top/clock_offsets.tcl
 
 # HAND-OFF
 include flow/handoff.mk

@@ -235,8 +235,9 @@ foreach region $regions {
 # REGION ALIGNMENT
 # A slice's registers count at its pin plus its own insertion delay (its
 # Liberty clock tree path). Under each slice, the lane or the slice tap is
-# padded first until the two line up, and then each branch and the west
-# block until every region meets the latest one. Padding is BUFx12 of
+# padded first until the slice's registers stand the lean below after the
+# lane's, and then each branch and the west block until every region meets
+# the latest one. Padding is BUFx12 of
 # about 25 ps each at SS, in two passes.
 set views $::env(SGE_BUILD)/sge_slice/views/sge_slice_slow.lib
 set channel [open $views]
@@ -245,27 +246,41 @@ if {![regexp {max_clock_tree_path\s*;.*?cell_rise\(scalar\)\s*\{\s*values\("([-0
 }
 close $channel
 
-# Sign-off's extraction puts most of a trunk wire's coupling to the lane
-# buses at its far end. On run 37 each 106 to 128 um trunk wire in the
-# spine band came out 10 to 16 ps later at SS than this stage's estimate,
-# and the repeater behind it slower for the slower slew, so that lanes 0 to
-# 3 stood 26, 38, 44 and 60 ps late against the west block at sign-off.
-# Every trunk wire that a lane's clock crosses is counted 12 ps later here,
-# so the arrivals below, and the padding, allow for it.
-set ::trunk_allowance 12.0
+# OFFSETS FROM THE EXTRACTED WIRES
+# Each region's arrival here is offset by what a finished top's extraction
+# added to this stage's estimate (clock_offsets.tcl, written by make
+# sge_top-clock-offsets from run 43). Up to run 43 this stage counted each
+# trunk wire that a lane's clock crosses 12 ps late, as run 37's extraction
+# had shown with its grid and placement. Run 43's did not follow the wires:
+# the trunk's second and third wires came out 12 and 15 ps slower than
+# estimated, the one before slice 3 9 ps faster, and the west block
+# 13.5 ps early. Lane 3 and slice 3, counted 60 ps late, stood 28 and
+# 38 ps before the ports' reference register at sign-off.
+source $::env(SGE_ROOT)/flow/sge_top/clock_offsets.tcl
+
+# SLICE LEAN
+# A slice's pass-through inputs come from the engine's north edge, with
+# 400 ps of budget from the ports' reference register, the view's 220 ps of
+# setup, and no reconvergence credit on the shared trunk. On run 43 they met
+# by 4.7 to 11.2 ps at slices 0 to 2, whose registers stood 1 to 10 ps
+# after that register, and missed by 29.6 ps at slice 3, 38 ps before it.
+# The slices' outputs kept at least 409 ps of setup there, and their inputs
+# at least 16 ps of hold at FF. Each slice's registers therefore aim 10 ps
+# after its lane's.
+set ::slice_lean 10.0
 
 proc region_arrivals {regions taps insertion} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set arrivals [dict create]
   foreach region $regions {
-    dict set arrivals $region [mean_arrival [region_flops [region_root $region]]]
+    dict set arrivals $region [expr {[mean_arrival [region_flops [region_root $region]]] \
+      + [dict get $::clock_offsets $region]}]
   }
   foreach entry $taps {
-    lassign $entry index iterm tap wires
-    set late [expr {$wires * $::trunk_allowance}]
-    dict set arrivals slice$index [expr {[get_property [get_pins u_slice$index/clk] arrival_max_rise] + $insertion + $late}]
-    dict set arrivals lane$index [expr {[dict get $arrivals lane$index] + $late}]
+    lassign $entry index
+    dict set arrivals slice$index [expr {[get_property [get_pins u_slice$index/clk] arrival_max_rise] \
+      + $insertion + [dict get $::clock_offsets slice$index]}]
   }
   return $arrivals
 }
@@ -279,17 +294,20 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set arrivals [region_arrivals $regions $taps $insertion]
   foreach entry $taps {
     lassign $entry index iterm tap
-    set lead [expr {[dict get $arrivals slice$index] - [dict get $arrivals lane$index]}]
+    set after [expr {[dict get $arrivals slice$index] - [dict get $arrivals lane$index]}]
+    set lead [expr {$after - $::slice_lean}]
     dict set entries lane$index [pad_clock [dict get $entries lane$index] [pad_count $lead]]
     dict set tap_entries $index [pad_clock [dict get $tap_entries $index] [pad_count [expr {-$lead}]]]
-    utl::info FLW 974 [format "pass %d: slice %d registers %.1f ps after lane %d" $pass $index $lead $index]
+    utl::info FLW 974 [format "pass %d: slice %d registers %.1f ps after lane %d, aim %.1f" \
+      $pass $index $after $index $::slice_lean]
   }
 
   set arrivals [region_arrivals $regions $taps $insertion]
   set latest [dict create west [dict get $arrivals west]]
   foreach entry $taps {
     lassign $entry index iterm tap
-    dict set latest branch$index [expr {max([dict get $arrivals slice$index], [dict get $arrivals lane$index])}]
+    dict set latest branch$index [expr {max([dict get $arrivals slice$index] - $::slice_lean, \
+      [dict get $arrivals lane$index])}]
   }
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   dict for {key arrival} $latest {
