@@ -290,19 +290,42 @@ trunk's first repeater through a repeater of its own. A gate with more than
 first, so that every gated tree is two levels deep and compact. The tree
 script then pads each gate's clock pin and the free registers' branch until
 all registers of a region meet its latest gated group, pads the lane or the
-slice tap until lane and slice registers line up, and pads each branch and
-the west root until all regions meet the latest. Each SRAM gets a buffer of
-its own, fed two levels above the nearest leaf of the west tree.
+slice tap until the slice's registers stand 10 ps after the lane's, and
+pads each branch and the west root until all regions meet the latest. Each
+SRAM gets a buffer of its own, fed two levels above the nearest leaf of the
+west tree.
+
+The slices lean 10 ps late because their pass-through inputs have the
+narrowest window in the engine: 400 ps of port budget from the ports'
+reference register, the slice view's 220 ps of setup, and no reconvergence
+credit on the shared trunk. On run 43 they met by 4.7 to 11.2 ps where a
+slice's registers stood 1 to 10 ps after that register, while the slices'
+outputs kept at least 409 ps of setup and their inputs at least 16 ps of
+hold at FF.
 
 The padding is judged on placement-stage wires, which miss the trunk's
-extracted delay. Sign-off's extraction puts most of a trunk wire's coupling
-to the lane buses at its far end, and on run 37 each wire came out 10 to
-16 ps later than estimated, so that the far lane stood 60 ps after the west
-block. The alignment therefore counts each trunk wire 12 ps late. What is
-left is trimmed on the routed database: the ECO stage reads the extracted
-tree, and while a register on a port path stands more than 38 ps before the
-mean arrival, it makes a clock pad above it RVT (about 6 ps at SS), which
-changes no wire. Sign-off allows 50 ps.
+extracted delay, and not by the same amount on every wire. Run 37's
+extraction gave each trunk wire 10 to 16 ps more than estimated, and up to
+run 43 the alignment counted each wire 12 ps late. On run 43 the second and
+third wires came out 12 and 15 ps slower, the one before slice 3 9 ps
+faster, and the west block 13.5 ps early, so that lane 3 and slice 3 stood
+28 and 38 ps before the ports' reference register. The alignment now adds
+to each region's estimate what the last full run's extraction added to it
+(``make sge_top-clock-offsets``, which writes the committed table
+``flow/sge_top/clock_offsets.tcl``; at present from run 43). The placement,
+and the places of the trunk's repeaters, which the tree stage takes from
+the pins alone, do not change with the padding, so the offsets are expected
+to carry over to the next run while those stay; run 44 is the first to
+test that.
+
+What is left is trimmed on the routed database: the ECO stage reads the
+extracted tree, and while a register on a port path stands more than 38 ps
+before the mean arrival, it makes a clock pad above it RVT (about 6 ps at
+SS), which changes no wire. Sign-off allows 50 ps. Then, while a slice's
+inputs are short of 10 ps of setup, it makes the buffers that clock that
+slice RVT one at a time, its tap and the tap's pads first and then its
+branch, each kept only where no hold slack falls below 5 ps or its value
+before and the worst setup slack does not fall.
 
 Inside the slice, each bank's clock gate is moved to an earlier point of the
 tree until its registers meet the free ones, and the banks are clocked

@@ -221,3 +221,82 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
   }
 }
 utl::info FLW 962 "$trimmed clock pads made RVT"
+
+# SLICE CLOCK TRIM
+# A slice's pass-through inputs carry 400 ps of budget, the view's 220 ps
+# of setup and no reconvergence credit on the shared trunk, so their setup
+# turns on where the slice's clock pin lands against the ports' reference
+# register. The tree stage aims each slice 10 ps after its lane on its own
+# estimate, offset by a past run's extraction, and its pads come in steps
+# of 25 ps. Here, on the extracted wires, a slice whose inputs are short of
+# the setup margin gets its clock later one buffer at a time, by making the
+# buffer RVT: first the slice's tap and its pads, which clock the slice
+# alone, then its branch and the branch's pads, which clock its lane too.
+# A swap stays only if the slice's inputs gain, no hold slack in the
+# design falls below the hold floor or its value before, and the design's
+# worst setup slack does not fall.
+proc worst_slack_of {delay args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# The buffers of a chain that ends at pin, nearest first, while their names
+# match pattern.
+proc clock_chain {pin pattern} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match $pattern [$inst getName]]} {
+      break
+    }
+    lappend cells $inst
+    set iterm [$inst findITerm A]
+  }
+  return $cells
+}
+
+set slice_trim_margin 10.0
+set slice_trim_floor 5.0
+set slice_trimmed 0
+foreach index {0 1 2 3} {
+  set inputs [get_pins -of_objects [get_cells u_slice$index] -filter "direction == input"]
+  set candidates [clock_chain u_slice$index/clk clkbuf_slice${index}_tap*]
+  set branch [[$block findInst clkbuf_branch$index] findITerm Y]
+  lappend candidates {*}[clock_chain [[$branch getInst] getName]/Y clkbuf_branch${index}*]
+  foreach inst $candidates {
+    set setup_in [worst_slack_of max -to $inputs]
+    if {$setup_in >= $slice_trim_margin} {
+      break
+    }
+    if {![string match *_L [[$inst getMaster] getName]]} {
+      continue
+    }
+    set hold_all [worst_slack_of min]
+    set setup_all [worst_slack_of max]
+    set before [[$inst getMaster] getName]
+    if {![swap $inst R]} {
+      continue
+    }
+    set gained [worst_slack_of max -to $inputs]
+    set hold_after [worst_slack_of min]
+    set setup_after [worst_slack_of max]
+    if {$gained > $setup_in && $hold_after >= min($hold_all, $slice_trim_floor)
+        && $setup_after >= $setup_all} {
+      incr slice_trimmed
+      utl::info FLW 963 [format "u_slice%d: %s made RVT, its inputs from %.1f to %.1f ps, hold %.1f ps" \
+        $index [$inst getName] $setup_in $gained $hold_after]
+    } else {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$before] 0]
+    }
+  }
+  utl::info FLW 964 [format "u_slice%d: inputs at %.1f ps of setup" $index [worst_slack_of max -to $inputs]]
+}
+utl::info FLW 965 "$slice_trimmed slice clock buffers made RVT"
