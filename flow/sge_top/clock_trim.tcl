@@ -232,9 +232,11 @@ utl::info FLW 962 "$trimmed clock pads made RVT"
 # the setup margin gets its clock later one buffer at a time, by making the
 # buffer RVT: first the slice's tap and its pads, which clock the slice
 # alone, then its branch and the branch's pads, which clock its lane too.
-# A swap stays only if the slice's inputs gain, no hold slack in the
-# design falls below the hold floor or its value before, and the design's
-# worst setup slack does not fall.
+# A swap stays only if the slice's inputs gain setup and keep the hold
+# floor, no other hold slack in the design falls below the floor or its
+# value before, and the design's worst setup slack does not fall. On run
+# 43's extraction each swap gave a slice's inputs about 7 ps of setup and
+# took 2 to 4 ps of their hold, which stayed at 16 ps or more.
 proc worst_slack_of {delay args} {
   set worst 1e9
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
@@ -286,13 +288,14 @@ foreach index {0 1 2 3} {
       continue
     }
     set gained [worst_slack_of max -to $inputs]
+    set hold_in [worst_slack_of min -to $inputs]
     set hold_after [worst_slack_of min]
     set setup_after [worst_slack_of max]
-    if {$gained > $setup_in && $hold_after >= min($hold_all, $slice_trim_floor)
-        && $setup_after >= $setup_all} {
+    if {$gained > $setup_in && $hold_in >= $slice_trim_floor
+        && $hold_after >= min($hold_all, $slice_trim_floor) && $setup_after >= $setup_all} {
       incr slice_trimmed
-      utl::info FLW 963 [format "u_slice%d: %s made RVT, its inputs from %.1f to %.1f ps, hold %.1f ps" \
-        $index [$inst getName] $setup_in $gained $hold_after]
+      utl::info FLW 963 [format "u_slice%d: %s made RVT, inputs from %.1f to %.1f ps of setup, %.1f ps of hold" \
+        $index [$inst getName] $setup_in $gained $hold_in]
     } else {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$before] 0]
     }
