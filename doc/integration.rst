@@ -583,7 +583,10 @@ have been through sign-off. It runs ``sge_slice-abstract`` and
 sign-off's outputs under ``build/signoff/``, and stops with a message if any
 of them is older than the final database, because sign-off must then run
 again. It stops too if a view is missing or empty, and ends with a listing
-of every file and its size. ``HANDOFF_OUT``, ``HANDOFF_SIGNOFF``,
+of every file and its size. That last check is ``make handoff-check``,
+which can also be run on its own against a folder built earlier; on a
+folder whose ``sge_top_slow.lib`` was empty it stopped with ``handoff: no
+.../sge_top/sge_top_slow.lib``. ``HANDOFF_OUT``, ``HANDOFF_SIGNOFF``,
 ``HANDOFF_TOP_DB`` and ``HANDOFF_SLICE_DB`` move the output, the sign-off
 outputs and the final databases, and ``HANDOFF_STAGES=`` leaves out the
 flow's stages, for a build from databases made elsewhere.

@@ -152,6 +152,13 @@ handoff: $(HANDOFF_STAGES)
 	  --lef $(HANDOFF_SLICE_VIEWS)/sge_slice.lef $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
 # LISTING
+	$(MAKE) --no-print-directory handoff-check
+
+# Every view of both levels must be there and not empty, and the listing
+# gives each file with its size. On its own, it checks a folder made
+# earlier (HANDOFF_OUT).
+.PHONY: handoff-check
+handoff-check:
 	@missing=0; \
 	for view in $(call handoff_views,sge_slice) $(call handoff_views,sge_top); do \
 	  if [[ ! -s $$view ]]; then echo "handoff: no $$view"; missing=1; fi; \

@@ -188,8 +188,7 @@ Listed weaknesses:
 - The top's hand-off models remove `set_max_delay` only in part: `rst_n`
   is bounded 641 ps pessimistically, and `test_mode` (83 ps), `scan_en`
   (35 ps), the falling `trst_n` setup (53 ps) and `tdo` (17 ps) are still
-  optimistic against flat timing. The target's last missing-view check
-  has not been seen to fail on its own.
+  optimistic against flat timing.
 - Power that the function does not need, found in run 36's power tables:
   the descriptor queue's RAM is clocked every cycle while idle (2.8 mW),
   2,542 free-clocked top registers never change in the workload (3.2 mW),
