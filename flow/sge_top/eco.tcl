@@ -173,12 +173,18 @@ report_worst_slack -min -digits 1
 
 # SLEW
 # A net with a pin over its slew limit gets an LVT driver, which is a
-# little stronger. The pins are read from the slew report.
+# little stronger, and a driver that is LVT already gets an SLVT one,
+# undone where a path through it would keep less than the hold floor. On
+# run 44 two nets stayed over with LVT drivers (332.8 ps from a BUFx5 and
+# 320.9 ps from an OR4x1, against 320). The pins are read from the slew
+# report.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
 set slew_report [sta::redirect_string_end]
 set changed 0
+set made_slvt 0
 set over 0
+set drivers [dict create]
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -187,10 +193,33 @@ foreach line [split $slew_report "\n"] {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver ne "NULL"} {
-    incr changed [swap [$driver getInst] L]
+    dict set drivers [[$driver getInst] getName] 1
   }
 }
-utl::info FLW 988 "slew: $over pins over, $changed drivers made LVT"
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  if {[swap $inst L]} {
+    incr changed
+    continue
+  }
+  set before [[$inst getMaster] getName]
+  if {![swap $inst SL]} {
+    continue
+  }
+  set hold ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+      set hold $slack
+    }
+  }
+  if {$hold ne "" && $hold < $hold_floor} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  } else {
+    incr made_slvt
+  }
+}
+utl::info FLW 988 "slew: $over pins over, $changed drivers made LVT, $made_slvt SLVT"
 report_worst_slack -max -digits 1
 
 # HOLD
@@ -241,6 +270,62 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+
+# HOLD CLOCK TRIM
+# A path that still misses hold has no cell left to slow: on run 44 the
+# one miss (-3.0 ps at FF, u_drain/r_half into u_spine0/rd_half) ran
+# through two RVT cells, from the west block, whose clock comes through
+# fifteen pads that shrink more at FF than lane 0's trunk wires do. Its
+# launch register's clock is then made later by making the clock pads
+# above it RVT, nearest first. A swap stays only if the path's endpoint
+# gains, no hold slack in the design falls below its value before, and
+# the worst setup slack stays at or above the lesser of its value before
+# and the setup margin.
+set hold_trimmed 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  sta::delays_invalid
+  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] 0]
+  if {$path eq ""} {
+    break
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {[catch {sta::sta_to_db_pin [get_property $path startpoint]} iterm]} {
+    set iterm ""
+  }
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    utl::warn FLW 966 "hold at $endpoint ($slack ps) starts at a port, no clock pad to trim"
+    break
+  }
+  set launch [[$iterm getInst] getName]
+  set hold_all [worst_slack_of min]
+  set setup_all [worst_slack_of max]
+  set swapped 0
+  foreach pad [clock_pads $launch] {
+    set pad_name [$pad getName]
+    set before [[$pad getMaster] getName]
+    if {![swap $pad R]} {
+      continue
+    }
+    set gained [worst_slack_of min -to [get_pins $endpoint]]
+    set hold_after [worst_slack_of min]
+    set setup_after [worst_slack_of max]
+    if {$gained > $slack && $hold_after >= $hold_all && $setup_after >= min($setup_all, $setup_margin)} {
+      utl::info FLW 967 [format "hold at %s from %.1f to %.1f ps: %s made RVT, worst setup %.1f ps" \
+        $endpoint $slack $gained $pad_name $setup_after]
+      incr hold_trimmed
+      set swapped 1
+      break
+    }
+    replace_cell [get_cells $pad_name] [lindex [get_lib_cells */$before] 0]
+  }
+  if {!$swapped} {
+    utl::warn FLW 968 [format "hold at %s (%.1f ps): no clock pad above %s can be made slower" $endpoint $slack $launch]
+    break
+  }
+}
+utl::info FLW 969 "hold clock trim: $hold_trimmed pads made RVT"
 
 sta::delays_invalid
 report_slack "after the threshold swaps"
