@@ -174,52 +174,55 @@ report_worst_slack -min -digits 1
 # SLEW
 # A net with a pin over its slew limit gets an LVT driver, which is a
 # little stronger, and a driver that is LVT already gets an SLVT one,
-# undone where a path through it would keep less than the hold floor. On
-# run 44 two nets stayed over with LVT drivers (332.8 ps from a BUFx5 and
-# 320.9 ps from an OR4x1, against 320). The pins are read from the slew
-# report.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 4
-set slew_report [sta::redirect_string_end]
-set changed 0
-set made_slvt 0
-set over 0
-set drivers [dict create]
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  incr over
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [[$driver getInst] getName] 1
-  }
-}
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  if {[swap $inst L]} {
-    incr changed
-    continue
-  }
-  set before [[$inst getMaster] getName]
-  if {![swap $inst SL]} {
-    continue
-  }
-  set hold ""
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
-      set hold $slack
+# undone where a path through it would keep less than the hold floor. The
+# pins are read from the slew report, twice, so that a driver made LVT in
+# the first pass whose net is still over becomes SLVT in the second. On
+# run 44 two nets stayed over (332.8 ps from a BUFx5 made LVT there, and
+# 320.9 ps from an OR4x1 that was LVT already, against 320).
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set slew_report [sta::redirect_string_end]
+  set changed 0
+  set made_slvt 0
+  set over 0
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    incr over
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
     }
   }
-  if {$hold ne "" && $hold < $hold_floor} {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
-  } else {
-    incr made_slvt
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {[swap $inst L]} {
+      incr changed
+      continue
+    }
+    set before [[$inst getMaster] getName]
+    if {![swap $inst SL]} {
+      continue
+    }
+    set hold ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "" && $hold < $hold_floor} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+    } else {
+      incr made_slvt
+    }
   }
+  utl::info FLW 988 "slew pass $pass: $over pins over, $changed drivers made LVT, $made_slvt SLVT"
 }
-utl::info FLW 988 "slew: $over pins over, $changed drivers made LVT, $made_slvt SLVT"
 report_worst_slack -max -digits 1
 
 # HOLD
