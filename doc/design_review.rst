@@ -277,7 +277,8 @@ Findings
        at the east end of ``u_slice3`` (run 31; run 29: 9.4% and 3.1%);
        with each SRAM counted once, run 36 reads 2.48% and 2.46%, both at
        the strip (see R4.1); done with the strip straps, 1.12% and 1.43%
-       on run 38 (R4.2), 1.33% and 1.35% on run 43
+       on run 38 (R4.2), 1.33% and 1.35% on run 43, 1.26% and 1.40% on
+       run 45
    * - R4.1
      - The grid was sized for 366.7 mW, but the power check counted every
        SRAM twice: the kit's Liberty internal power (5.4 mW a register
@@ -305,7 +306,8 @@ Findings
        stays on record.
      - Own check on run 36's database with the straps added
      - done: laid out in run 38, where the own check reads 1.12% (VDD)
-       and 1.43% (VSS) on the final database (run 43: 1.33% and 1.35%)
+       and 1.43% (VSS) on the final database (run 43: 1.33% and 1.35%;
+       run 45: 1.26% and 1.40%)
    * - R4.3
      - Sign-off's ir item takes each slice's current at its strap centres
        and reads 3.34% and 2.72% on run 36 at the corrected power, so the
@@ -314,7 +316,7 @@ Findings
      - The item stays open with a 'tool:' reason and its evidence, and the
        own check stands in.
      - Sign-off's ir on the next layout
-     - open ('tool:' row): runs 38 and 43 read 3.34% and 2.72% again,
+     - open ('tool:' row): runs 38, 43 and 45 read 3.34% and 2.72% again,
        while the own check passes
    * - R4.4
      - A 0.12 um strap blocks five M5 tracks, not three or four, since the
@@ -325,7 +327,7 @@ Findings
      - Accepted at 45 tracks a band. The straps keep 0.12 um to each pin and
        end 1.06 um above the slice's edge.
      - Global and detailed routing of the next layout, DRC in the strip
-     - done: runs 38 and 43 route with no overflow and no
+     - done: runs 38, 43 and 44 route with no overflow and no
        detailed-routing violation, and the top's drc item passes
    * - R4.5
      - The V6 arrays onto the slices' M6 pins carry up to 28 uA a cut at

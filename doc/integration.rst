@@ -699,28 +699,28 @@ Points to note in the views:
 Open items and estimates
 ------------------------
 
-The hand-off views below are run 38's. Run 43, the latest full build,
-holds the fixes for run 38's slack, slew and clock items, and its
-sign-off leaves two items open, which stand in the sign-off pending list.
-The project's README (Status) gives their history. The views have not
-been built from run 43.
+The hand-off views below are run 38's unless the README names a later
+hand-off run. Run 45, the latest build, is routed and timed with setup
+and hold met at every corner and mode, and its sign-off leaves two items
+open, which stand in the sign-off pending list. The project's README
+(Status) gives their history.
 
-* Slack: on run 43 setup is 29.6 ps short at SS in ``func`` and
-  ``mbist`` at 17 inputs of ``u_slice3``, 16 of them ``pt_in`` bits
-  (400 ps budget), because that slice's clock pin arrives early. Hold is
-  met at every corner, and every output meets its budget. The ``sts_ready``
-  miss of run 38 (23.5 ps) is met on run 43.
-* Slew and clocks: run 38 had three pins over the 320 ps limit at SS and
-  one ``tck`` leaf 0.3 ps over the clock-pin slew limit at TT. Run 43 has
-  none.
+* Slack: met on run 45, setup +9.2 ps at SS (the slices' ``pt_in``
+  inputs, 400 ps budget, +9.2 to +10.5 ps) and hold +0.5 ps at FF. Run 43
+  missed setup by 29.6 ps at the ``pt_in`` inputs of ``u_slice3``, and
+  run 38 at ``sts_ready`` by 23.5 ps; the views of run 38 carry that miss.
+* Slew: run 45 has two pins over the 320 ps limit at SS, on one net
+  inside the engine (332.8 and 324.0 ps), which the parent does not see at
+  its pins. Run 38 had three pins over and one ``tck`` leaf 0.3 ps over
+  the clock-pin slew limit at TT.
 * Drop: sign-off's figure is listed with a 'tool:' reason, because it
   measures the spreading from the slices' supply straps (see Power), not
   the top's grid. The own check, which stands in for it, meets the top's
   2.1% share on both rails.
 * Flat timing (``tests/run_flat_timing.sh``) fails on run 38 on the
-  ``sts_ready`` paths (18.9 ps of setup, 7 endpoints), and on run 43 on
-  two ``pt_in`` paths into ``u_slice3`` (4.4 ps). Hold is met, and no
-  slice view is optimistic by more than 2 ps.
+  ``sts_ready`` paths (18.9 ps of setup, 7 endpoints) and passes on
+  run 45 (setup +8.9 ps at SS, hold +0.5 ps at FF, in every mode). No
+  slice view is optimistic by more than 2 ps on run 45.
 * The crossings and structure checks list the test access reset and the
   scan data in the functional modes with reasons, which the sign-off
   command does not verify.

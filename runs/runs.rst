@@ -15,8 +15,8 @@ sign-off's, and its DRC column gives sign-off's drc check, as do those of
 runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
-run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's
-and 43's are sign-off's.
+run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
+43's, 44's and 45's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +462,23 @@ and 43's are sign-off's.
      - 0 (sign-off)
      - 9,927
      - top_seventh_route
+   * - 44
+     - sge_top
+     - ``make signoff`` at ``86deb78`` in run 43's build folder, from the tree stage (offsets from run 43's extraction, slices 10 ps after their lanes), the ECO stage with the slice clock trim of ``fa14789``; slice SIGNOFF PASS as on run 24; top: no overflow (21.3%), no violation after detailed routing's ninth pass (2 h 27 min), ECO (8 slice clock buffers RVT, 14 cells LVT), GDS; sign-off FAIL on electrical (3 pins over the slew limit at SS, worst 332.8 ps on ``net12211``), open on slack (hold -3.0 ps at FF, ``u_drain/r_half`` into ``u_spine0/rd_half``; setup met, +12.7 ps, the four slices' ``pt_in`` inputs at +12.7 to +14.0 ps) and ir ('tool:' row, 3.34% and 2.72%); own checks stopped, since run 45 followed
+     - +12.7
+     - 0
+     - -3.0
+     - 0
+     - 0 (sign-off)
+     - 9,907
+     - top_eighth_route
+   * - 45
+     - sge_top
+     - ``make signoff`` at ``4628ab8`` on run 44's routes, the ECO stage of ``17ce2df`` (hold by the launch register's clock pads, 2 pads RVT; SLVT drivers for slew, 1 cell); slice SIGNOFF PASS as on run 24; top sign-off OPEN: slack passes (setup +9.2 ps at SS, hold +0.5 ps at FF), open on electrical (2 pins over the slew limit on ``net12211``, 332.8 and 324.0 ps) and ir ('tool:' row, 3.34% and 2.72%); own checks: 10 of 10 pass, flat timing setup +8.9 ps and hold +0.5 ps, own drop 1.26% and 1.40%
+     - +9.2
+     - 0
+     - +0.5
+     - 0
+     - 0 (sign-off)
+     - 9,907
+     - top_eighth_route

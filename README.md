@@ -15,23 +15,25 @@ The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um), run 43: the west block with the
+The routed top (656.0 x 104.8 um), run 45: the west block with the
 descriptor queue and the tag tables, the four slices under the strip of
 `pt_in` port buffers along the north edge, and the spine band below them.
-It is routed to GDS; its sign-off is open on two checks, one of them the
-command's drop model.
+It is routed to GDS; its sign-off is open on two checks: two pins over
+the slew limit on one net, and the command's drop model.
 
 ## Targets and results
 
-The figures come from run 43: `make signoff` from an empty build folder,
-started at commit `b76ea19`, whose top ECO stage ran with the SLVT step of
-commit `11b6b81` (`runs/top_seventh_route.rst`). It built both levels from
-synthesis to GDS, ran the sign-off of both, and `bash
-tests/run_own_signoff.sh`. The slice's sign-off gave SIGNOFF PASS with
-the figures of its run 24. The top's gave SIGNOFF FAIL only because
-two pending rows, electrical and clocks, had nothing left to fail under
-them. Those rows are removed, and the top stands open on slack and on the
-command's drop model. The run records are in `runs/`, the recorded
+The figures come from run 45 (`runs/top_eighth_route.rst`). Run 44 was
+`make signoff` at commit `86deb78` in run 43's build folder: the stages
+up to placement were skipped by their content stamps, and the top was
+rebuilt from the tree stage to GDS with the ECO stage of commit
+`fa14789`. Run 45 is `make signoff` at commit `4628ab8` on run 44's
+routes, with the ECO stage of commit `17ce2df`: it ran the slice's
+sign-off again (SIGNOFF PASS, the figures of run 24), the top's ECO and
+final stages, the top's sign-off and `bash tests/run_own_signoff.sh`.
+The top's sign-off gives SIGNOFF OPEN: every check passes but electrical
+(two pins over the slew limit on one net) and ir (the command's drop
+model, a 'tool:' row). The run records are in `runs/`, the recorded
 sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
@@ -42,10 +44,10 @@ sign-off figures in `runs/signoff.csv`.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, run 43 |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, run 45 |
 | Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 26 and 16 | same |
 | Gate simulation from four start states | 24 of 24 runs pass at each level | same |
-| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, runs 24 and 43 |
+| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, runs 24 and 45 |
 | Slice hold at FF | +1.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 39.4 ps | same |
 | Slice clock-pin slew at TT, at most 60 ps | 36.8 ps | same |
@@ -54,28 +56,30 @@ sign-off figures in `runs/signoff.csv`.
 | Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 43 |
-| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 43 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 45 |
+| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 45 |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan |
-| Top global routing | no overflow (21.3% of resources) | run 43 |
-| Top detailed routing | no violation after the ninth pass (2 h 56 min) | run 43 |
-| Top DRC, LVS, routing check | clean | top sign-off, run 43 |
-| Top setup at SS, 1.0 GHz | **-29.6 ps** at 17 inputs of `u_slice3`, 16 of them from `pt_in` (400 ps budget), func and mbist; `sts_ready` +31.8 ps; every output met | same |
-| Top hold at FF | +1.6 ps | same |
-| Top slew and capacitance | no pin over at any corner | same |
-| Top port skew, at most 50 ps | 32.4 ps at SS, 30.4 ps at TT, 33.0 ps at FF | same |
-| Top clock-pin slew at TT, at most 60 ps | 47.3 ps (`u_tag/edge1_data[334]`) | same |
-| Engine power at the workload | 181.1 mW | top sign-off, run 43 |
-| Top static drop, 2.1% a rail | VDD 1.33%, VSS 1.35% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 43 |
-| Flat timing across both levels | setup **-4.4 ps** at 2 endpoints (`pt_in[491]` and `pt_in[483]` into `u_slice3`'s pass-through registers); hold +1.6 ps; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 43 |
-| SLVT share, at most 35% of cells | 0% slice, 0.1% top (38 of 66,021 cells) | `tests/vt_share.tcl`, run 43 |
+| Top global routing | no overflow (21.3% of resources) | run 44 |
+| Top detailed routing | no violation after the ninth pass (2 h 27 min) | run 44 |
+| Top DRC, LVS, routing check | clean | top sign-off, run 45 |
+| Top setup at SS, 1.0 GHz | +9.2 ps (`pt_in[235]` into `u_slice1`; the four slices' `pt_in` inputs +9.2 to +10.5 ps, `smem_ready` +10.0 ps), func and mbist | same |
+| Top hold at FF | +0.5 ps (`u_drain/r_half` into `u_spine0/rd_half`) | same |
+| Top slew and capacitance at SS, at most 320 ps | **2 pins over** on one net (332.8 and 324.0 ps); no capacitance over | same |
+| Top port skew, at most 50 ps | 43.5 ps at SS, 32.5 ps at TT, 26.0 ps at FF | same |
+| Top clock-pin slew at TT, at most 60 ps | 47.4 ps (`u_tag/edge1_data[334]`) | same |
+| Engine power at the workload | 180.9 mW | top sign-off, run 45 |
+| Top static drop, 2.1% a rail | VDD 1.26%, VSS 1.40% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 45 |
+| Flat timing across both levels | setup +8.9 ps at SS, hold +0.5 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 45 |
+| SLVT share, at most 35% of cells | 0% slice, 0.0% top (1 of 65,853 cells) | `tests/vt_share.tcl`, run 45 |
 
 ## Status
 
 `sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 43, as on run 24. The top is routed to GDS and is not
-signed off. On run 43 its sign-off passes every check but slack and ir,
-once the two stale pending rows are removed (below). The RTL is frozen at
+SIGNOFF PASS on run 45, as on run 24. The top is routed to GDS and is not
+signed off: on run 45 its sign-off gives SIGNOFF OPEN, passing every
+check but electrical (two pins over the slew limit on one net) and ir
+(the command's drop model, 'tool:' row, for which the own check stands
+in). Setup and hold are met at every corner and mode. The RTL is frozen at
 commit `19bd59d`. A later change to it needs a reason from a report, a
 review or a failing test. There are three since. Two are laid out since
 run 34 (the output FIFO's read select in nine copies, and the command
@@ -102,31 +106,34 @@ Closed:
   every one of its sign-off checks passing. Its own hold repair keeps
   10 ps beyond the hold uncertainty, more than the 4 to 6 ps that flat
   timing loses inside a block.
-- The top's routing (run 43): no overflow and no violation after detailed
-  routing's ninth pass. drc, lvs, routing, parasitics, grid, power,
-  gatesim, equiv, rtl, crossings, structure, sdc, constrained, exceptions,
-  corners, macros, levels, goals, bench, coverage and mutants pass.
-- The top's slew and clocks (run 43). No pin is over a slew or
-  capacitance limit at any corner: the route stage repairs slew once more
-  after global routing's timing repair, and `scan_in[7:2]` sit under their
-  slices, which removes the 650 um wire to `u_slice3`. The worst clock pin
-  reads 47.3 ps at TT, since the tree stage gives far `tck` groups a
-  buffer beside their leaf's buffer. The electrical and clocks items
-  passed with their pending rows still in place, which alone made the
-  sign-off's verdict FAIL, and those rows are removed.
+- The top's routing (run 44): no overflow and no violation after detailed
+  routing's ninth pass. On run 45, drc, lvs, routing, parasitics, grid,
+  power, gatesim, equiv, rtl, crossings, structure, sdc, constrained,
+  exceptions, corners, clocks, slack, macros, levels, goals, bench,
+  coverage and mutants pass.
+- The top's timing (run 45): setup +9.2 ps at SS and hold +0.5 ps at FF,
+  in every mode. Run 43 missed setup by 29.6 ps at the pass-through
+  inputs of `u_slice3`, whose clock pin the tree stage had built early:
+  it counted each trunk wire 12 ps late, from run 37's extraction, where
+  run 43's extraction added -9 to +15 ps a wire. The tree stage now adds
+  to each region's estimate what the last full run's extraction added to
+  it (`flow/sge_top/clock_offsets.tcl`, from run 43, written by `make
+  sge_top-clock-offsets`), and aims each slice 10 ps after its lane,
+  since the pass-through inputs have the narrowest window. The ECO then
+  makes a slice's own clock buffers RVT while its inputs are short of
+  10 ps of setup (8 buffers on run 44), and where a hold miss has no data
+  cell left to slow, the clock pads above its launch register (2 pads on
+  run 45).
+- The top's clocks (run 45): the worst clock pin reads 47.4 ps at TT,
+  since the tree stage gives far `tck` groups a buffer beside their
+  leaf's buffer, and port skew 43.5 ps at SS. Run 43 had no pin over a
+  slew limit (`scan_in[7:2]` under their slices, a slew pass before
+  detailed routing); run 45 has two, on one net (below).
 - The `sts_ready` paths of run 38 (-23.5 ps) are met at +31.8 ps: the RTL
   change above, the route stage's removal of hold cells from failing setup
   paths, and SLVT swaps in the ECO on paths still short with every cell
-  LVT (38 cells, `runs/top_seventh_route.rst`).
-- Port skew and hold at the top. Sign-off's extraction put the lanes up
-  to 52 ps after the west block on run 37, where the tree stage's
-  estimate had them level, because it lumps each trunk wire's coupling at
-  the far end. The alignment now counts each trunk wire 12 ps late, pads
-  gated groups in two passes, and the ECO trims what is left on the
-  extracted tree. Port skew fell from 53.3 to 33.7 ps at SS and from 54.7
-  to 27.6 ps at FF, and hold is met at every corner
-  (`runs/top_sixth_route.rst`). Run 43: 32.4 ps at SS, 33.0 ps at FF,
-  hold +1.6 ps.
+  LVT (38 cells on run 43, `runs/top_seventh_route.rst`); on run 45 they
+  have more than 100 ps to spare.
 - The top's drop. The M5 straps between the `pt_in` pins, laid out in run
   38, took the own check (`tests/run_own_ir.sh`, each slice's power spread
   over its cells) from 2.60% and 2.71% to 1.12% on VDD and 1.43% on VSS,
@@ -144,30 +151,23 @@ Closed:
   derate bounds, netlists, SPEF, the SDCs as committed and resolved at
   each corner, voltage files) and the drop results per rail with their
   maps (`flow/scripts/ir_report.py`). It ran against run 38 in 26 minutes
-  and wrote every view of both levels. It has not been run on run 43.
+  and wrote every view of both levels; the integration notes give run
+  38's views. A hand-off of run 45 was still running when these figures
+  landed.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slack: setup -29.6 ps at SS at 17 inputs of `u_slice3`, 16 of them
-  from `pt_in` through their port buffers (400 ps budget) and one from
-  lane 3 (`ln_mode[0]`, -4.9 ps). `u_slice3`'s clock pin comes too early.
-  The tree stage counts each trunk wire 12 ps late, from run 37's
-  extraction, and `u_slice3` stands behind five of them. The check also
-  gets no reconvergence credit between the ports' reference register and
-  the slice's pin (39.5 ps of shared trunk). The next tree is to take its
-  allowance from run 43's extraction.
+- Slew: two pins over the 320 ps limit at SS, both on `net12211`, from a
+  BUFx5 to `u_link/_2479_/B` (332.8 ps) and `u_drain/smem_data[138]`
+  (324.0 ps). The wire sets most of it: a trial of the ECO's second slew
+  pass (commit `f219da3`, not yet laid out) made the driver SLVT and left
+  323.6 ps. The ECO changes thresholds only, so the net needs a repeater
+  from the route stage's slew pass, which judges slew on global routes
+  and did not catch it.
 - Drop: sign-off's ir item reads VDD 3.34% and VSS 2.72%, the figures of
-  runs 37 and 38, because it takes each slice's power in at the slice's
+  runs 37 to 45, because it takes each slice's power in at the slice's
   supply straps on its centre line ('tool:' row). The own check stands in
-  for it and passes on run 43 (VDD 1.33%, VSS 1.35%, with each slice's
-  power spread over its cells).
-- Flat timing fails on two of the same `pt_in` paths (-4.4 ps), 25 ps
-  better than sign-off reads them on the slice's view. Hold is met, and no
-  slice view is more than 2 ps optimistic at any pin.
-
-The other own checks pass on run 43: scan shift, BIST on the final
-netlists, clock report, Vt share, drop per rail, latency, four-state
-reset and both floorplans.
-
+  for it and passes on run 45 (VDD 1.26%, VSS 1.40%, with each slice's power spread
+  over its cells).
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
   of `u_spine1` stuck at 1, and the clock-gate enable of bank 7 in
@@ -201,13 +201,23 @@ Listed weaknesses:
   flop left a stale worst slack (-1957.5 ps). The ECO swaps no register
   and invalidates its delays before its report.
 
-- The tree stage's allowance of 12 ps for each trunk wire is measured on
-  one run (run 37's extraction) and holds only while the trunk's wires and
-  their neighbours stay as they are. On run 43 it left `u_slice3`'s clock
-  pin early, which is the open setup miss. The ECO's clock trim can only
-  delay registers (RVT pads), so a lane that comes out late is not
-  trimmed, and it judges only port registers: on run 43 its one RVT pad
-  took the worst setup from -32.8 to -39.5 ps on the ECO's view.
+- The tree stage's clock offsets are measured on one run's extraction
+  (run 43's) and hold only while the placement and the trunk's wires and
+  neighbours stay as they are; after a change before the tree stage,
+  `make sge_top-clock-offsets` must be run on the new build, and the tree
+  built again. Run 44 showed that they carried over: `u_slice3`'s inputs
+  came out at -3.1 ps on the ECO's view before its trim, against -39.5 ps
+  on run 43. The tree's pads come in 25 ps steps, so slices 0 and 1 came
+  out level with their lanes rather than 10 ps after them. The ECO's
+  trims can only delay registers (RVT buffers), so a region that comes
+  out late is not trimmed, and its port-register trim judges only port
+  registers: on run 44 its one RVT pad took the worst setup from -19.4 to
+  -26.2 ps on the ECO's view before the LVT swaps.
+- The hold trim of run 45 leaves +0.5 ps at FF on the one path that it
+  trimmed, from the west block into lane 0, whose registers stood 59 ps
+  apart at FF: the west block's clock comes through fifteen pads, lane 0's
+  through trunk wires, and the two are aligned at SS only. Other paths
+  between them were not read.
 - A trial of the ECO on estimated wires (global routes) misread its own
   swaps, since a swapped cell's nets lost their wire load in that session.
   On extracted wires the loads stay (checked on the slice), so the ECO
@@ -240,7 +250,8 @@ Listed weaknesses:
 | `make sge_top-final` | The top to its final stage, through its ECO stage (threshold swaps on the routed database); `ECO_sge_top=0` goes straight from routing, `ECO=0` does so at both levels |
 | `make signoff` | Both levels to GDS, sign-off of both, then the project's own checks |
 | `bash tests/run_own_signoff.sh` | The own checks on the built layouts: scan shift, BIST on the final netlists, flat timing with the views' comparison, clock report, Vt share, drop per rail, latency, four-state reset, floorplans |
-| `make handoff HANDOFF_RUN='run N'` | The integrator's views of both levels under `build/handoff`, with the drop results per rail, after sign-off |
+| `make handoff HANDOFF_RUN='run N'` | The integrator's views of both levels under `build/handoff`, with the drop results per rail, after sign-off; `make handoff-check` checks a folder made earlier |
+| `make sge_top-clock-offsets CLOCK_RUN='run N'` | Measures, on a finished top, what the extraction added to the tree stage's clock estimate by region, and rewrites `flow/sge_top/clock_offsets.tcl` for the next tree |
 | `make model` | The Murphi protocol models (outside CI) |
 | `signoff run signoff/sge_top.toml` | Sign-off of one level |
 
