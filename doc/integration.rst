@@ -11,10 +11,12 @@ and protocol rules are in *Eday-SGE interface*, and the reasons behind the
 floorplan and budgets are in *Eday-SGE implementation plan*.
 
 Unless a figure names another run, it comes from run 37 or from run 38,
-the latest routed and signed-off build of the top (sign-off verdict OPEN,
-see Open items), with the slice of run 24 signed off again on its present
-GDS (SIGNOFF PASS). Run 38 keeps the floorplan, pins and bumps of run 36,
-and adds M5 straps in the ``pt_in`` strip to its grid.
+with the slice of run 24 signed off again on its present GDS (SIGNOFF
+PASS). Run 45 is the latest routed build of the top (sign-off verdict
+OPEN, see Open items); the hand-off views, the power and the drop per
+rail are its own, and are named so. Runs 38 to 45 keep the floorplan,
+pins and bumps of run 36, with M5 straps in the ``pt_in`` strip added to
+its grid in run 38.
 
 Instantiation
 -------------
@@ -532,8 +534,8 @@ inside the die. This map is written into the sign-off configuration by
      - Value
      - Run
    * - Engine power at TT, workload's peak window (1,654 to 4,214 ns)
-     - 184.2 mW
-     - run 38, sign-off
+     - 180.9 mW
+     - run 45, sign-off
    * - Slice power at TT
      - 30.95 mW
      - sign-off of the slice's present GDS, each SRAM counted once
@@ -544,12 +546,12 @@ inside the die. This map is written into the sign-off configuration by
      - VDD 3.34% (23.3 mV at ``u_slice3``'s centre line), VSS 2.72%
        (19.0 mV at ``u_slice1``'s), with each slice's power taken in at its
        supply straps on its centre line
-     - run 38, sign-off
+     - run 45, sign-off
    * - Engine drop, own check (limit 2.1%)
-     - VDD 1.12% (7.84 mV over ``u_slice0``), VSS 1.43% (10.04 mV at a
-       ``u_tag`` clock buffer, 149.3, 14.3 um), with each slice's power
-       spread over its area
-     - run 38, ``tests/run_own_ir.sh``
+     - VDD 1.26% (8.84 mV at 149.3, 1.1 um), VSS 1.40% (9.80 mV at
+       149.7, 1.4 um), both in the west block's south, with each slice's
+       power spread over its area
+     - run 45, ``tests/run_own_ir.sh``
 
 The specification allows 3% per rail at 1.25 times the peak power, which is
 2.4% at the workload's power. Of that, 0.3% goes to the slice and 2.1% to
@@ -565,7 +567,7 @@ above.
 Drop per rail
 ~~~~~~~~~~~~~
 
-The tables and maps below are generated from the final database of run 38,
+The tables and maps below are generated from the final database of run 45,
 which has the M5 straps between the ``pt_in`` pins, by
 ``flow/scripts/ir_report.py``. ``make handoff`` also runs it into
 ``build/handoff/sge_top/ir/report``. Sign-off's figures over the slices
@@ -699,8 +701,10 @@ Points to note in the views:
 Open items and estimates
 ------------------------
 
-The hand-off views below are run 38's unless the README names a later
-hand-off run. Run 45, the latest build, is routed and timed with setup
+The hand-off views are run 45's: ``make handoff HANDOFF_RUN='run 45'
+HANDOFF_STAGES=`` took 30 minutes and wrote all 59 views of both levels.
+The comparisons of the top's models against flat timing below are run
+36's and were not made again. Run 45, the latest build, is routed and timed with setup
 and hold met at every corner and mode, and its sign-off leaves two items
 open, which stand in the sign-off pending list. The project's README
 (Status) gives their history.

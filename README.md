@@ -150,10 +150,9 @@ Closed:
   views of both levels (GDS, LEF, Liberty at SS, FF and typical with
   derate bounds, netlists, SPEF, the SDCs as committed and resolved at
   each corner, voltage files) and the drop results per rail with their
-  maps (`flow/scripts/ir_report.py`). It ran against run 38 in 26 minutes
-  and wrote every view of both levels; the integration notes give run
-  38's views. A hand-off of run 45 was still running when these figures
-  landed.
+  maps (`flow/scripts/ir_report.py`). Against run 45 it took 30 minutes
+  and wrote all 59 views of both levels; the integration notes' drop
+  tables and maps are run 45's.
 
 Open (each stands in `signoff/pending` with its figure):
 - Slew: two pins over the 320 ps limit at SS, both on `net12211`, from a
