@@ -157,14 +157,14 @@ module sge_cmd
   end
 
   // EXECUTE
-  // A CTRL write does not wait for earlier descriptors, because a write that
-  // lifts the pause would otherwise wait for the tiles that the pause holds.
+  // A CTRL write, and any write while pause is 1, does not wait for earlier
+  // descriptors, because pause can hold their tiles back for good.
   logic    answer_room;
   logic    answer_push;
   answer_t answer;
 
   assign leave = held & (good_desc ? (~queue_busy & ~queue_full)
-                                   : (answer_room & (~is_write | is_ctrl | (outstanding == 8'd0))));
+                                   : (answer_room & (~is_write | is_ctrl | pause | (outstanding == 8'd0))));
   assign push = held & good_desc & ~queue_busy & ~queue_full;
   assign push_data = command;
   assign push_possible = held;

@@ -22,6 +22,8 @@ module sge_mbist #(
 );
 
   logic       armed;         // sel was 1 on the previous edge
+  logic       start_seen;    // start on the previous edge, once armed
+  logic [2:0] clearing;      // done cleared one, two and three edges ago
   logic       started;
   logic       running;
   logic       checkerboard;  // second pass
@@ -60,8 +62,9 @@ module sge_mbist #(
   // Elements 0 and 5 run ascending. A read and its write use one cycle each,
   // so a pass takes 10 x 128 cycles, and done rises 2,562 cycles after the
   // edge that starts the run. The RAM follows the same word sequence and
-  // idles on words 64 to 127.
-  assign launch = start & armed & ~started;
+  // idles on words 64 to 127. Every rise of start launches, and a launch
+  // during a run starts it again.
+  assign launch = start & armed & ~start_seen;
   assign paired = (element != 3'd0) & (element != 3'd5);
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign last_word = descending ? (addr == 7'd0) : (addr == 7'd127);
@@ -76,6 +79,11 @@ module sge_mbist #(
   always_ff @(posedge clk) begin
     armed <= sel;
     if (!sel) begin
+      start_seen <= 1'b0;
+    end else if (armed) begin
+      start_seen <= start;
+    end
+    if (!sel) begin
       started <= 1'b0;
       running <= 1'b0;
       checkerboard <= 1'b0;
@@ -85,6 +93,10 @@ module sge_mbist #(
     end else if (launch) begin
       started <= 1'b1;
       running <= 1'b1;
+      checkerboard <= 1'b0;
+      element <= 3'd0;
+      second <= 1'b0;
+      addr <= 7'd0;
     end else if (running) begin
       second <= paired & ~second;
       if (word_end && !(last_word && turn)) begin
@@ -134,7 +146,13 @@ module sge_mbist #(
 
   // COMPARE
   // Both macros return read data one cycle after the read, so the expected
-  // word is delayed by one stage.
+  // word is delayed by one stage. The fail bits clear three edges after done
+  // does, so that the test access port, which samples them on the edge that
+  // samples done, sees done fall before they change.
+  always_ff @(posedge clk) begin
+    clearing <= {clearing[1:0], ~sel | launch};
+  end
+
   always_ff @(posedge clk) begin
     if (!sel) begin
       rf_check <= 1'b0;
@@ -150,7 +168,7 @@ module sge_mbist #(
 
   for (genvar i = 0; i < NRF; i++) begin : g_rf_fail
     always_ff @(posedge clk) begin
-      if (!sel) begin
+      if (clearing[2]) begin
         fail[i] <= 1'b0;
       end else if (rf_check && rf_rdata[64*i +: 64] != {32{expect_odd, expect_even}}) begin
         fail[i] <= 1'b1;
@@ -166,14 +184,15 @@ module sge_mbist #(
         ram_ce <= 1'b0;
         ram_we <= 1'b0;
         ram_check <= 1'b0;
-        fail[NRF] <= 1'b0;
       end else begin
         ram_ce <= (op_read | op_write) & ~addr[6];
         ram_we <= op_write;
         ram_check <= ram_ce & ~ram_we;
-        if (ram_check && ram_rdata != {128{expect_odd, expect_even}}) begin
-          fail[NRF] <= 1'b1;
-        end
+      end
+      if (clearing[2]) begin
+        fail[NRF] <= 1'b0;
+      end else if (ram_check && ram_rdata != {128{expect_odd, expect_even}}) begin
+        fail[NRF] <= 1'b1;
       end
     end
   end else begin : g_no_ram
@@ -185,7 +204,7 @@ module sge_mbist #(
   // The last read of a run is a register file read, so done rises on the edge
   // that stores its compare.
   always_ff @(posedge clk) begin
-    if (!sel) begin
+    if (!sel || launch) begin
       done <= 1'b0;
     end else begin
       done <= started & ~running & ~rf_ren;

@@ -37,6 +37,8 @@ module sge_tap
   logic [3:0]       ir_shift;
   logic [NMACROS:0] dr;          // shared by every data register, LSB nearest tdo
   logic             done_sync;
+  logic [NMACROS-1:0] fail_meta;
+  logic [NMACROS-1:0] fail_sync;
 
   // STATE MACHINE
   always_comb begin
@@ -88,14 +90,12 @@ module sge_tap
   end
 
   // DATA REGISTERS
-  // The fail bits are read only while the synchronized done is 1, when they
-  // are stable, so they need no synchronizer of their own.
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE:     dr[31:0] <= JTAG_IDCODE;
         IR_MBIST_CTRL: dr[1:0] <= {bist_start, bist_sel};
-        IR_MBIST_STAT: dr <= {bist_fail & {NMACROS{done_sync}}, done_sync};
+        IR_MBIST_STAT: dr <= {fail_sync & {NMACROS{done_sync}}, done_sync};
         default:       dr[0] <= 1'b0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -108,12 +108,22 @@ module sge_tap
     end
   end
 
+  // BIST RESULT
+  // The fail bits pass two stages, as done does, so that a capture pairs
+  // them with done sampled on the same edge. They stop changing before done
+  // rises and change again only three clk cycles after it falls, so wherever
+  // that sample of done is 1 they were stable.
   sge_sync u_done_sync (
     .clk   (tck),
     .clear (~trst_n),
     .d     (bist_done),
     .q     (done_sync)
   );
+
+  always_ff @(posedge tck) begin
+    fail_meta <= bist_fail;
+    fail_sync <= fail_meta;
+  end
 
   // BIST CONTROL
   // Test-Logic-Reset also drops the select, so a TMS reset returns the core

@@ -112,16 +112,19 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n resets the test access port asynchronously, with or without tck;
-# its recovery and removal are bounded to half a tck period.
+# trst_n resets the test access port asynchronously, with or without tck.
+# Its recovery is bounded to half a tck period. Removal is not timed, which
+# is safe because tms is held at 1 while trst_n rises, so every state flop
+# goes to Test-Logic-Reset on either side of a tck edge.
 set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # CLOCK CROSSINGS
 # The BIST select and start cross from tck into clk through two-flop
-# synchronizers, and done comes back the same way. The fail bits are read
-# only while the synchronized done is 1, when they are stable. Each
+# synchronizers, and done comes back the same way. The fail bits pass two
+# tck stages beside done's and are read only ANDed with it. They stop
+# changing before done rises and clear three cycles after it falls. Each
 # crossing is bounded to one core clock period without clock latency, and
 # has no hold check, since the clocks are asynchronous.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
