@@ -207,11 +207,13 @@ register. The other exceptions are on the asynchronous inputs:
 
 * ``rst_n`` paths are bounded to one ``clk`` period without clock latency
   and have no hold check.
-* ``trst_n`` paths are bounded to 10 ns (half a ``tck`` period) and have no
-  hold check.
+* ``trst_n`` recovery is bounded to 10 ns (half a ``tck`` period). Its
+  removal is not timed, so ``tms`` must be held at 1 while ``trst_n``
+  rises.
 * The crossings between ``tck`` and ``clk`` (BIST select, start and done,
-  each through a two-stage synchronizer) are bounded to 1 ns without clock
-  latency and have no hold check.
+  each through a two-stage synchronizer, and the fail bits, which pass two
+  ``tck`` stages beside done's) are bounded to 1 ns without clock latency
+  and have no hold check.
 
 On run 38 the port skew of ``clk`` in ``func`` and ``mbist`` is 33.7 ps at
 SS, 24.5 ps at TT and 27.6 ps at FF (limit 50 ps). The clock-pin slew is
@@ -296,7 +298,8 @@ sequences below give the integrator's side.
      - 16 ``clk`` cycles, with ``clk`` running
      - Everything except the pass-through bus and the test access port
    * - ``trst_n``
-     - Active low, asynchronous, with or without ``tck``
+     - Active low, asynchronous, with or without ``tck``. Hold ``tms`` at 1
+       while ``trst_n`` rises, as IEEE 1149.1 recommends.
      - 1 ns (the cell's pulse width)
      - The test access port, to Test-Logic-Reset with ``IDCODE``
 
@@ -442,8 +445,7 @@ A run:
 #. Reset the test access port and load ``MBIST_CTRL``.
 #. Shift in select 1 with start 0 and pass Update-DR. The functional logic
    enters its BIST hold within 16 ``clk`` cycles.
-#. Shift in select 1 with start 1 and pass Update-DR. Start is taken only
-   after select has been 1 for an earlier update.
+#. Shift in select 1 with start 1 and pass Update-DR.
 #. Wait. Done rises 2,562 ``clk`` cycles (2.56 us at 1.0 GHz) after the run
    starts, plus the synchronizer and lane register delays. The bench
    requires done in a read begun 120 cycles after that.
@@ -452,7 +454,9 @@ A run:
    the fail bits, and starts a flush exchange on the link.
 
 A result is a pass only when done is 1 and every fail bit is 0. The fail
-bits read 0 until done is 1.
+bits read 0 until done is 1. A run can be repeated without leaving BIST mode
+(at another supply, for example) by shifting start 0 and then start 1 with
+select 1, which clears done and the fail bits and starts the march again.
 
 .. list-table:: Fail bits of ``MBIST_STAT``
    :header-rows: 1

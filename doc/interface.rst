@@ -89,8 +89,11 @@ A command is one 256-bit word. Bits ``[3:0]`` hold the opcode.
 
 Every other opcode is rejected with error code 1. Up to 64 accepted
 descriptors wait in the descriptor queue, and ``cmd_ready`` is 0 while it is
-full. The queue's one port serves the read of the next descriptor first, so
-``cmd_ready`` is also 0 in a cycle in which the queue is read.
+full. The address generator holds a few more, so the port can take more than
+64 before it stops. The number is free. The queue's one port serves the read
+of the next descriptor first, so ``cmd_ready`` is also 0 in a cycle in which
+the queue is read. A source may withdraw or change a command that has not
+been taken.
 
 Descriptor (``GATHER`` and ``COPY``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,19 +186,22 @@ Tiles
 ~~~~~
 
 The engine splits a descriptor into tiles of at most 128 lines. Each tile
-occupies one of four staging slots from its first request until its last line
-has been read out.
+occupies one of four staging slots from the cycle at which the address
+generator takes it, which can be before its first request, until its last
+line has been read out.
 
 Without transposition, the descriptor's lines are taken in order of ``b``
-(in steps of 64), then ``r``, ``i2`` and ``i3``. Each run of 128 lines is a
-tile, and the last tile may be shorter.
+(in steps of 64), then ``r``, ``i2`` and ``i3``, and their reads leave in
+that order. Each run of 128 lines is a tile, and the last tile may be
+shorter.
 
 With transposition, each matrix is cut into tiles of ``G`` rows and ``W``
 lines of each row, ``W`` being 2 for FP8, 4 for BF16 and 8 for FP32, so that
 a full tile is 128 lines and holds ``G`` rows of 128 elements. The last column
 chunk of a matrix may hold fewer lines. The row group changes fastest from
 tile to tile, then the column chunk, then ``i2`` and ``i3``. Inside a tile the
-line within the row changes fastest, then the row.
+line within the row changes fastest, then the row, and their reads leave in
+that order.
 
 Output order
 ~~~~~~~~~~~~
@@ -234,16 +240,20 @@ Configuration packets
    * - ``[95:64]``
      - Write data (``CFG_WR``)
 
+Other bits are ignored.
+
 A configuration read is answered in command order, without waiting for
 descriptors in flight. A configuration write waits in the command port, with
 ``cmd_ready`` at 0 from the cycle after it is taken, until every earlier
 descriptor has sent its ``DONE`` status, and is then executed and
 acknowledged. A ``DONE`` counts as sent when it is transferred on the status
 port. Commands behind the write wait too. Writes that end in ``CFG_ERR`` wait
-in the same way. A write of ``CTRL`` is the exception: it is executed at once,
-in command order, because pause acts only on tiles not yet started and a
-write that cleared it would otherwise wait for descriptors that pause holds
-back.
+in the same way. A ``DONE_COUNT`` read behind a waiting write counts every
+``DONE`` that the write waited for.
+
+A write of ``CTRL``, and any write while pause is 1, does not wait. It is
+executed at once, in command order, since a write that waited could wait
+for good on descriptors that pause holds back.
 
 Registers
 ~~~~~~~~~
@@ -265,8 +275,8 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - Bit 0: pause. No new tile is started while it is 1. Tiles already
-       started complete. Other bits read as 0. While pause is 1, software
+     - Bit 0: pause. No new tile takes a slot while it is 1. Tiles that
+       hold a slot complete. Other bits read as 0. While pause is 1, software
        must keep the queue from filling, because ``cmd_ready`` is 0 while it
        is full and the write that clears pause could not be taken.
    * - 0x02
@@ -291,8 +301,8 @@ Registers
      - RO
      - 0
      - Bits ``[3:0]``: one bit per slot in use. Bits ``[12:4]``: tags
-       outstanding.
-       Bit 16: flush exchange in progress.
+       outstanding. Bit 16: 1 from the release until ``lnk_flush_done``
+       falls at the end of the flush exchange. Other bits read as 0.
 
 A write to a read-only or absent register, or a read of an absent register,
 gets a ``CFG_ERR`` status word and changes nothing.
@@ -317,6 +327,8 @@ Status port
    * - ``[63:32]``
      - Register data (``CFG_DATA``), number of lines of the descriptor
        (``DONE``, low 32 bits, the same for ``GATHER`` and ``COPY``), else 0
+
+Bits that no field names are 0.
 
 ``DONE`` is sent once the last line of the descriptor has been accepted by
 shared memory or has left on the link. ``DONE`` words come in descriptor
@@ -360,7 +372,7 @@ write line is never held back.
 After a functional reset the engine holds no credit. The link layer returns
 credits as single-cycle pulses on ``lnk_req_credit``, first its whole count
 after the flush exchange and later one for each request that it has taken
-from its buffer.
+from its buffer. The link layer's credit count is 1 to 1,023.
 
 Completions
 ~~~~~~~~~~~
@@ -424,7 +436,8 @@ descriptors wait in the queue until requests can be issued.
 
 ``trst_n`` resets the test access port asynchronously, with or without
 ``tck``, to Test-Logic-Reset with ``IDCODE`` selected. It has no minimum
-length beyond the cell's pulse width, 1 ns. The BIST select then falls, and
+length beyond the cell's pulse width, 1 ns. Hold ``tms`` at 1 while
+``trst_n`` rises, as IEEE 1149.1 recommends. The BIST select then falls, and
 reaches the core clock through a two-flip-flop synchronizer. A reset of the
 test access port alone leaves the core running, unless a BIST was in
 progress, in which case the core leaves its BIST hold and is cleared by that
@@ -432,8 +445,8 @@ hold.
 
 While the BIST select is 1, the functional logic of both levels is held in
 reset, as by ``rst_n``, and runs the flush exchange when the select falls. The
-hold starts at most 16 cycles of ``clk`` after the ``tck`` edge that updates
-``MBIST_CTRL``.
+hold starts at most 16 cycles of ``clk`` after the rising ``tck`` edge that
+leaves Update-DR, at any ``tck`` up to 50 MHz.
 
 Test access port
 ----------------
@@ -468,8 +481,8 @@ its own value.
 Memory BIST
 -----------
 
-A BIST run starts when ``MBIST_CTRL`` is written with select 1 and start 1,
-after select has been 1 for at least one earlier update. Every macro is tested
+A BIST run starts on an update of ``MBIST_CTRL`` that raises start with
+select 1. Select may rise in the same update. Every macro is tested
 in parallel by a March C- test at the core clock: the 32 banks of the slices,
 the two tag-table macros and the descriptor queue. ``MBIST_STAT`` bit 0 is
 done, and bits 1 to 32 are the fail bits of bank ``b`` of slice ``s`` at bit
@@ -479,6 +492,14 @@ to 255) and bit 35 the descriptor queue. A result is a pass only when done is
 and fail. The march runs twice, on a solid and on a checkerboard background,
 so ``done`` rises 2,562 cycles of ``clk`` after the run starts, plus the
 synchronizer and lane register delays.
+
+A new rise of start while select stays 1 (start written 0, then 1), during a
+run or after one, starts the march again from its beginning. Done and every
+fail bit clear, and done rises 2,562 cycles after the new start. A
+``rst_n`` during BIST mode also clears done and fail, and a run does not
+start again until start rises again. After any of these clears, a capture
+of ``MBIST_STAT`` reads either the finished result or done 0, and reads done
+0 from the fourth rising ``tck`` edge after the clear.
 
 Ordering rules
 --------------
@@ -504,7 +525,8 @@ Ordering rules
      - The remote write takes the credit.
    * - A configuration write and descriptors in flight
      - The write waits until every earlier descriptor is done, except a
-       write of ``CTRL``, which is executed at once.
+       write of ``CTRL`` and any write while pause is 1, which are executed
+       at once.
    * - ``DONE`` and configuration answers on the status port
      - Order free between the two kinds, ordered within each.
    * - Tiles of two descriptors
