@@ -125,11 +125,16 @@ Findings
      - While the select is 1 the functional logic of both levels is held in
        reset, and it runs the flush exchange when the select falls. A result
        is a pass only with done at 1 and no fail bit, and the ``mbist`` mode
-       times the select (the interface note, Memory BIST).
+       times the select (the interface note, Memory BIST). The fail bits
+       clear three cycles after done falls and pass two ``tck`` stages
+       beside done's synchronizer, so a capture after a ``rst_n`` reads the
+       finished result or done 0.
      - ``+test=mbist`` started after traffic and cut by ``rst_n``, with a
-       fault in the queue macro, ``+test=mbist_fault`` with a fault in every
-       bank, sign-off timing in the ``mbist`` mode
-     - bench passes; slice ``mbist`` setup misses (see the run records)
+       fault in the queue macro, ``+test=bist_reset_read`` with the same
+       fault and an ``MBIST_STAT`` capture 0 to 60 ns after ``rst_n``
+       falls, ``+test=mbist_fault`` with a fault in every bank, sign-off
+       timing in the ``mbist`` mode
+     - bench passes; ``mbist`` mode met at both levels (run 45)
    * - DR9
      - ``cmd_valid`` and ``cmd_ready`` are both 1 when ``rst_n`` falls in mid
        cycle, so the source counts a transfer at the next edge while the

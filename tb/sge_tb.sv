@@ -118,6 +118,8 @@ module sge_tb;
   // rate counts a waiting tile only after that.
   localparam int DRAIN_START_EDGES = 9;
 
+  typedef string string_list_t[$];
+
   // REPORTING
   int errors = 0;
 
@@ -359,9 +361,9 @@ module sge_tb;
   longint resp_cycle[int];
   int resp_tag_next = 1;
 
-  // A configuration write other than CTRL closes the command port from the
-  // cycle after it is taken until the DONE of the last earlier descriptor
-  // has been transferred.
+  // A configuration write other than CTRL, taken while pause is 0, closes
+  // the command port from the cycle after it is taken until the DONE of the
+  // last earlier descriptor has been transferred.
   bit cfg_block = 0;
   longint cfg_block_from = 0;
   int cfg_block_seq = -1;
@@ -607,7 +609,7 @@ module sge_tb;
         exp_ctrl = {31'd0, c.word[64]};
       end else begin
         r.kind = STS_CFG_ERR;
-        if (d.op == OP_CFG_WR && done_q.size() > 0) begin
+        if (d.op == OP_CFG_WR && done_q.size() > 0 && !exp_ctrl[0]) begin
           cfg_block = 1;
           cfg_block_from = cyc;
           cfg_block_seq = done_q[$];
@@ -1363,6 +1365,17 @@ module sge_tb;
       fail($sformatf("%s: no answer after %0d cycles", what, limit));
   endtask
 
+  task automatic wait_taken(int limit, string what);
+    int n;
+    n = 0;
+    while (cmd_q.size() > 0 && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (cmd_q.size() > 0)
+      fail($sformatf("%s: %0d commands not taken after %0d cycles, cmd_ready %b", what, cmd_q.size(), limit, cmd_ready));
+  endtask
+
   task automatic wait_link_run(int limit);
     int n;
     n = 0;
@@ -1421,6 +1434,8 @@ module sge_tb;
   // TEST ACCESS PORT DRIVER
   real tck_half = 10.0;
   bit [3:0] tap_ir = IR_IDCODE;
+  realtime dr_capture_ns = 0;  // rising tck edge of the last Capture-DR
+  realtime dr_update_ns = 0;   // rising tck edge that left the last Update-DR
 
   task automatic tap_clock(bit tms_value, bit tdi_value, output bit tdo_value);
     tms = tms_value;
@@ -1467,6 +1482,7 @@ module sge_tb;
     dout = '0;
     tap_clock(1, 0, out);
     tap_clock(0, 0, out);
+    dr_capture_ns = $realtime + tck_half;
     tap_clock(0, 0, out);
     for (int i = 0; i < n; i++) begin
       tap_clock(i == n - 1, din[i], out);
@@ -1475,6 +1491,7 @@ module sge_tb;
     tap_clock(1, 0, out);
     if (tap_ir == IR_MBIST_CTRL)
       tap_select = din[0];
+    dr_update_ns = $realtime + tck_half;
     tap_clock(0, 0, out);
   endtask
 
@@ -1842,7 +1859,7 @@ module sge_tb;
     progress_check = 1;
     wait_idle(2000, "descriptor after the pause");
 
-    // pause in mid-descriptor: tiles already started complete, no new one
+    // pause in mid-descriptor: tiles that hold a slot complete, no new one
     // starts, and the other bits of CTRL read as 0
     t0 = reads_total;
     d = plain_desc(OP_GATHER, 64'h0000_4380_0000, 64'h0000_0060_0000, 8192, 8, 8192);
@@ -1930,6 +1947,65 @@ module sge_tb;
     if (exp_dropped != 2)
       fail($sformatf("bench counted %0d dropped completions, 2 were sent", exp_dropped));
     check_registers_idle("final registers");
+  endtask
+
+  // CONFIGURATION WRITES WHILE PAUSED
+  task automatic cfg_pause_write_test();
+    desc_t d;
+    int tag;
+    int id_tag;
+    int ctrl_tag;
+    int seq;
+    longint t0;
+    power_up(20, 0);
+
+    // a refused write behind a paused descriptor is answered at once
+    tag = cfg_write(REG_CTRL, 32'h1);
+    wait_answer(tag, 100, "write setting the pause");
+    t0 = reads_total;
+    seq = desc_seq;
+    d = plain_desc(OP_GATHER, 64'h0000_4600_0000, 64'h0000_0080_0000, 256, 1, 256);
+    void'(send_desc(d));
+    progress_check = 0;
+    wait_taken(100, "GATHER while paused");
+    wait_cycles(300);
+    if (reads_total != t0)
+      fail("paused engine sent read requests");
+    id_tag = cfg_write(REG_ID, 32'h0000_1234);
+    wait_taken(100, "write of ID while paused");
+    ctrl_tag = cfg_write(REG_CTRL, 32'h0);
+    wait_taken(100, "write clearing the pause behind a write of ID");
+    if (resp_cycle[id_tag] < 0)
+      fail("write of ID while paused not answered before the write clearing the pause was due");
+
+    // A port that stays closed is reopened by a core reset, so the rest of
+    // the run still goes ahead.
+    if (cmd_q.size() > 0) begin
+      core_reset(RST_MIN, 0.45);
+      progress_check = 1;
+      wait_ready_for_traffic();
+      wait_idle(2000, "after the reset that reopened the port");
+    end else begin
+      wait_answer(ctrl_tag, 100, "write clearing the pause");
+      progress_check = 1;
+      wait_idle(2000, "GATHER after the pause");
+      if (desc_done[seq] < 0)
+        fail("GATHER held by the pause did not finish");
+    end
+    check_registers_idle("after the paused writes");
+
+    // with pause at 0 a refused write still waits for the running descriptor
+    seq = desc_seq;
+    d = plain_desc(OP_GATHER, 64'h0000_4680_0000, 64'h0000_0090_0000, 1024, 4, 1024);
+    void'(send_desc(d));
+    tag = cfg_write(REG_DONE_COUNT, 32'h0000_0005);
+    wait_taken(100, "write of DONE_COUNT behind a descriptor");
+    if (!cfg_block)
+      fail("write of DONE_COUNT taken with no descriptor running, so its wait was not seen");
+    wait_answer(tag, 3000, "write of DONE_COUNT behind a descriptor");
+    if (desc_done[seq] < 0 || resp_cycle[tag] <= desc_done[seq])
+      fail("write of DONE_COUNT answered before the DONE of the descriptor ahead of it");
+    check_registers_idle("cfg_pause_write");
   endtask
 
   // RANDOM RUN
@@ -2512,6 +2588,137 @@ module sge_tb;
     check_registers_idle("mbist");
   endtask
 
+  // BIST RESTARTS
+  // Start raised again with the select held must begin a new march. The
+  // reads follow the update at once, so they are captured about 260, 1,080
+  // and 1,900 ns after it, all before the march can end.
+  task automatic mbist_restart(bit [35:0] want, string what);
+    bit [35:0] status;
+    longint start;
+    realtime update_ns;
+    mbist_ctrl(1, 1, 2'b01);
+    start = cyc;
+    update_ns = dr_update_ns;
+    for (int i = 0; i < 3; i++) begin
+      mbist_status(status);
+      if (status != 0)
+        fail($sformatf("%s: MBIST_STAT %h captured %0.0f ns after the update that raised start, expected done 0",
+                       what, status, dr_capture_ns - update_ns));
+    end
+    while (cyc - start < 2562 + BIST_DONE_SLACK)
+      @(posedge clk);
+    mbist_status(status);
+    if (status != {want[35:1], 1'b1})
+      fail($sformatf("%s: MBIST_STAT %h captured %0.0f ns after the update that raised start, expected %h",
+                     what, status, dr_capture_ns - update_ns, {want[35:1], 1'b1}));
+    else
+      note($sformatf("%s: BIST done again, status %h", what, status));
+  endtask
+
+  task automatic bist_restart_test(bit [35:0] want);
+    bit [35:0] status;
+    longint first;
+    power_up(20, 0);
+    #(0.37);
+    tap_reset();
+
+    // start raised again after a finished run
+    mbist_run(status, 6000);
+    if (status[35:1] != want[35:1])
+      fail($sformatf("BIST fail bits %h, expected %h", status[35:1], want[35:1]));
+    mbist_ctrl(1, 0, 2'b11);
+    mbist_status(status);
+    if (status != {want[35:1], 1'b1})
+      fail($sformatf("MBIST_STAT %h after start fell with select held, expected %h", status, {want[35:1], 1'b1}));
+    mbist_restart(want, "start raised again after done");
+
+    // start raised again about 1,000 cycles into a fresh run
+    mbist_ctrl(0, 0, 2'b11);
+    wait_ready_for_traffic();
+    mbist_ctrl(1, 0, 2'b00);
+    mbist_ctrl(1, 1, 2'b01);
+    first = cyc;
+    while (cyc - first < 1000)
+      @(posedge clk);
+    mbist_ctrl(1, 0, 2'b11);
+    mbist_restart(want, "start raised again during a run");
+
+    mbist_ctrl(0, 0, 2'b11);
+    mbist_status(status);
+    if (status != 0)
+      fail($sformatf("BIST status %h after deselect", status));
+    wait_ready_for_traffic();
+    check_registers_idle("bist_restart");
+  endtask
+
+  // BIST STATUS ACROSS A CORE RESET
+  // Each step runs a march, then drops rst_n a set time before the capture
+  // edge of the next MBIST_STAT scan. The capture must show the finished
+  // result or done 0, never done with the fail bits already cleared.
+  task automatic bist_reset_read_test(bit [35:0] want);
+    bit [35:0] status;
+    real delays[$];
+    real capture_ns;
+    realtime fall_ns;
+    int finished;
+    int cleared;
+    for (int i = 0; i <= 15; i++)
+      delays.push_back(4.0 * i);
+    delays.push_back(0.7);
+    delays.push_back(5.4);
+    delays.push_back(21.5);
+    delays.push_back(44.9);
+    finished = 0;
+    cleared = 0;
+    power_up(20, 0);
+    #(0.37);
+    tap_reset();
+
+    // A scan begun in Run-Test/Idle captures on its third rising tck edge,
+    // five half periods in. The scan starts 10 ns late so that rst_n can
+    // fall up to 60 ns ahead of that edge.
+    capture_ns = 10.0 + 5 * tck_half;
+    foreach (delays[i]) begin
+      mbist_run(status, 6000);
+      if (status[35:1] != want[35:1])
+        fail($sformatf("BIST fail bits %h, expected %h", status[35:1], want[35:1]));
+
+      // The scan starts 0.3 ns after a clk edge. No delay in the list ends
+      // in .3, so rst_n never falls on an edge.
+      @(posedge clk);
+      #(0.3);
+      fork
+        begin
+          #(capture_ns - delays[i]);
+          rst_n = 0;
+          fall_ns = $realtime;
+        end
+        begin
+          #(10.0);
+          mbist_status(status);
+        end
+      join
+      if (dr_capture_ns - fall_ns < delays[i] - 0.01 || dr_capture_ns - fall_ns > delays[i] + 0.01)
+        fail($sformatf("capture %0.2f ns after rst_n fell, the step asks for %0.2f ns", dr_capture_ns - fall_ns, delays[i]));
+      if (status == {want[35:1], 1'b1})
+        finished++;
+      else if (status == 0)
+        cleared++;
+      else
+        fail($sformatf("MBIST_STAT %h captured %0.1f ns after rst_n fell, expected %h or 0",
+                       status, delays[i], {want[35:1], 1'b1}));
+
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1;
+      mbist_ctrl(0, 0, 2'b11);
+      wait_ready_for_traffic();
+    end
+    note($sformatf("%0d captures after rst_n fell: %0d read the result, %0d read done 0",
+                   delays.size(), finished, cleared));
+    check_registers_idle("bist_reset_read");
+  endtask
+
   // REFERENCE VECTORS
   // The reference model's generator writes one hexadecimal word per line:
   // the descriptor count, then for each descriptor its command word, its
@@ -2587,48 +2794,21 @@ module sge_tb;
       fail("not every reference line was compared");
   endtask
 
-  // CLOCK
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  // MAIN
-  initial begin
-    bit [63:0] seed64;
-    realtime limit_ns;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("mem_fault=%s", mem_fault));
-    void'($value$plusargs("mem_fault_bit=%d", mem_fault_bit));
-    void'($value$plusargs("mem_coupling=%s", mem_coupling));
-    void'($value$plusargs("mem_coupling_word=%d", mem_coupling_word));
-    void'($value$plusargs("mem_coupling_aggressor=%d", mem_coupling_aggressor));
-    rng_state = splitmix64(64'(seed) * 64'h1000_0001 + 64'h5EED);
-    for (int t = 0; t < 256; t++) begin
-      eng_out[t] = 0;
-      eng_tile[t] = -1;
-      link_busy[t] = 0;
-      link_addr[t] = '0;
-    end
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-
-    // watchdog
-    limit_ns = 400_000.0 * period_ns;
-    fork
-      begin
-        #(limit_ns);
-        fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
-        $display("BENCH FAIL");
-        $finish;
+  // TEST SELECTION
+  function automatic string_list_t split_names(string text);
+    string_list_t names;
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
       end
-    join_none
+    return names;
+  endfunction
 
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": stream_test("stream_bf16t", 1, 1, 2, 4096, 32, 1024, 1);
       "stream_plain": stream_test("stream_plain", 0, 0, 4, 8192, 8, 1024, 0);
       "stream_fp32t": stream_test("stream_fp32t", 2, 1, 2, 8192, 16, 1024, 0);
@@ -2672,8 +2852,72 @@ module sge_tb;
           mbist_test(want, 0);
       end
       "refcheck": refcheck_test();
-      default: fail($sformatf("unknown test '%s'", test_name));
+      "cfg_pause_write": cfg_pause_write_test();
+      "bist_restart": bist_restart_test(fault_mask(mem_fault));
+      // Without a fault, a read whose fail bits were cleared looks like a
+      // pass, so this run must name a macro.
+      "bist_reset_read": begin
+        if (fault_mask(mem_fault) == 0)
+          fail($sformatf("+mem_fault=%s names no macro", mem_fault));
+        else
+          bist_reset_read_test(fault_mask(mem_fault));
+      end
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  // CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // MAIN
+  initial begin
+    bit [63:0] seed64;
+    realtime limit_ns;
+    string_list_t names;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mem_fault=%s", mem_fault));
+    void'($value$plusargs("mem_fault_bit=%d", mem_fault_bit));
+    void'($value$plusargs("mem_coupling=%s", mem_coupling));
+    void'($value$plusargs("mem_coupling_word=%d", mem_coupling_word));
+    void'($value$plusargs("mem_coupling_aggressor=%d", mem_coupling_aggressor));
+    rng_state = splitmix64(64'(seed) * 64'h1000_0001 + 64'h5EED);
+    for (int t = 0; t < 256; t++) begin
+      eng_out[t] = 0;
+      eng_tile[t] = -1;
+      link_busy[t] = 0;
+      link_addr[t] = '0;
+    end
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    // watchdog
+    limit_ns = 400_000.0 * period_ns;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // +test can name several tests, which run in turn, each from its own
+    // power-up
+    names = split_names(test_name);
+    foreach (names[i]) begin
+      int errors_before;
+      errors_before = errors;
+      run_test(names[i]);
+      if (names.size() > 1)
+        note($sformatf("test %s: %0d errors", names[i], errors - errors_before));
+    end
 
     wait_cycles(20);
     note($sformatf("%0d cycles, %0d lines in, %0d lines out, %0d remote writes, %0d resets",
