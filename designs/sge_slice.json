@@ -54,11 +54,11 @@
       "+test=stream_fp32t",
       "+test=stream_fp8t",
       "+test=rwrite",
-      "+test=config",
+      "+test=config,cfg_pause_write",
       "+test=random +seed=1",
       "+test=reset_core",
       "+test=reset_tap",
-      "+test=mbist +mem_fault=u_dq.u_ram.u_mem +mem_fault_bit=21",
+      "+test=mbist,bist_restart,bist_reset_read +mem_fault=u_dq.u_ram.u_mem +mem_fault_bit=21",
       "+test=mbist_fault +mem_fault=u_bank.u_mem",
       "+test=refcheck"
     ],
