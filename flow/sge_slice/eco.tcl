@@ -48,7 +48,11 @@ global_route -start_incremental
 # slew is repaired with a margin of 10%.
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_buffering -skip_pin_swap \
+
+# Every wire is routed again below, and on run 46 that cost the worst
+# ln_mode path 20 ps between this view (+18.1 ps) and sign-off (-2.2 ps),
+# so setup is repaired to 40 ps past the limit.
+repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_buffering -skip_pin_swap \
   -skip_buffer_removal -verbose
 
 # Every cell that the repair left alone is locked while the new and resized
