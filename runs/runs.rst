@@ -16,7 +16,7 @@ runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
 run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
-43's, 44's and 45's are sign-off's.
+43's, 44's, 45's, 46's and 47's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +482,23 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
      - 0 (sign-off)
      - 9,907
      - top_eighth_route
+   * - 46
+     - sge_slice
+     - ``make signoff`` from an empty build folder at ``23caf6b`` (the RTL change for the paused write and the BIST result): slice from synthesis to GDS, sign-off stopped once slack had failed (setup -2.2 ps at SS, two ``ln_mode`` inputs into bank 6's data registers; every other finished check passed); the top stopped in its tree stage
+     - -2.2
+     - -4.3
+     - +7.9
+     - 0
+     - 0 (sign-off)
+     -
+     - rtl_change_rebuild
+   * - 47
+     - sge_slice
+     - ``make signoff`` at ``605cd8a`` in run 46's build folder, from the slice's ECO stage (setup repaired to 40 ps past the limit): slice SIGNOFF FAIL on clocks alone (port skew 53.0 ps at SS against 50, 12 of 901 port registers behind two leaf buffers with a 176 ps input slew); slack, electrical, drc, lvs, routing, gatesim, mutants and the rest pass; the top placed again on the new views, global routing with no overflow (22.3%), then detailed routing
+     - +15.5
+     - 0
+     - +8.0
+     - 0
+     - 0 (sign-off)
+     - 1,457
+     - rtl_change_rebuild

@@ -1,0 +1,147 @@
+Runs 46 and 47: the RTL change of 23caf6b, rebuilt from an empty build folder
+=============================================================================
+
+Commit ``23caf6b`` changes three RTL files, each for a defect that a bench
+test shows at the ports and that the interface note forbids:
+
+- ``sge_cmd``: a configuration write other than ``CTRL`` waited for every
+  earlier descriptor's ``DONE`` even while pause held those descriptors
+  back, and ``cmd_ready`` stayed 0 behind it, so the write that clears
+  pause was never taken. A held write now also leaves while pause is 1.
+- ``sge_mbist`` (the top's controller and the slices'): a second rise of
+  start in one select period ran no march, and done kept the first run's
+  result. Every rise of start now launches, restarts the sequencer from
+  the solid background and clears done on the same edge. The fail bits
+  clear three edges after done, on every clear.
+- ``sge_tap``: after a core reset (and after select 0 or a new start) the
+  port could capture done 1 while the fail bits were already cleared, for
+  up to two ``tck`` edges. The fail bits now pass two ``tck`` stages beside
+  done's synchronizer, so a capture pairs them with done sampled on the
+  same edge.
+
+A third stage on done alone was tried first and taken back: the bench's
+``mbist`` runs read with ``tck`` stopped between scans, and their read
+begun 120 cycles after the march's end then saw done one edge too late.
+
+The bench gained three tests (``cfg_pause_write``, ``bist_restart``,
+``bist_reset_read``), merged into the ``config`` and ``mbist`` runs, since
+the design check allows twelve runs. On the RTL of ``2a73e97`` they fail
+with 2, 4 and 13 errors; on ``23caf6b`` every bench item passes at both
+levels. Sign-off's crossings check, run on run 46's floorplan netlist
+through a copy of the top's configuration under ``build/`` that names that
+database, failed the fail bits' entry as a qualified crossing and passed
+it, 10 of 10 items, as a synchronizer per bit (``2b89c13``).
+
+Run 46
+------
+
+Run 46 is ``make signoff`` from an empty build folder (the machine had
+been replaced), started at ``23caf6b``; later commits changed only the
+bench, documents and sign-off configuration until it stopped. Six threads
+for the slice and eight for the top. The slice was built from synthesis to
+GDS in about 80 minutes, and its sign-off, beside the top's synthesis,
+floorplan and placement, failed setup::
+
+    FAIL  slack   52 of 54 items passed
+          fail setup/func/SS: -0.002194 ns (at least 0), ln_mode[1] to
+          u_wr/g_bank[6].data_q[30]$_DFF_P_/D; 2 of 3023 endpoints miss,
+          by 0.004276 ns in all
+
+Every other check that had finished passed (lvs, equiv, electrical,
+parasitics, corners, macros, crossings among them). The path runs from
+``ln_mode[1]`` through two fanout buffers and five gates, most of them RVT,
+into bank 6's data registers. The slice's ECO had read +18.1 ps on its own
+extraction, with its setup margin of 15 ps, after 17 resizes; it then
+routes every signal wire again, and the new wires cost the path 20 ps. Run
+24 met with the same margin (+21.0 ps).
+
+The run was stopped in the top's tree stage, since the top reads the
+slice's timing views and would be rebuilt from placement on any slice
+change.
+
+Run 47
+------
+
+Run 47 is ``make signoff`` at ``605cd8a`` in run 46's build folder: the
+slice's ECO repairs setup to 40 ps past the limit. Its log::
+
+    extracted, before the ECO:   worst slack max -31.1, min 1.4
+    [INFO RSZ-0051] Resized 37 instances: 8 up, 0 up match, 0 down, 29 VT
+    repair view after the swaps: worst setup +41.4 ps
+
+The slice's sign-off (SIGNOFF FAIL, 27 checks passing)::
+
+    PASS  slack        54 of 54 items passed
+    FAIL  clocks       13 of 15 items passed
+          fail port_skew/func/SS/clk: 0.053039 ns (at most 0.05),
+          u_rd/g_bank[7].raddr[1]$_DFF_P_/CLK at 0.3141, mean 0.2611;
+          12 of 901 port registers over
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+
+.. list-table:: Slice sign-off, run 24 against run 47
+   :header-rows: 1
+
+   * - Item
+     - Run 24 (RTL before ``23caf6b``)
+     - Run 47
+   * - Worst setup, SS
+     - +21.0 ps
+     - +15.5 ps
+   * - Worst hold, FF
+     - +1.3 ps
+     - +8.0 ps
+   * - Port skew, SS
+     - 39.4 ps
+     - 53.0 ps (at most 50)
+   * - Clock-pin slew, TT
+     - 36.8 ps
+     - 39.0 ps
+   * - Power at the workload
+     - 30.95 mW
+     - 30.88 mW
+   * - Cell area
+     - 1,461.9 um2
+     - 1,456.6 um2
+   * - Mutants caught (all, control)
+     - 26 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+A probe (OpenSTA on sign-off's final database and SS extraction, script
+outside the repository) read the clock path of the worst register. Its
+leaf buffer, ``clkbuf_leaf_10_clk_regs`` at (56.6, 7.0) um with 17
+registers over 16 by 17 um, takes its input from
+``clkbuf_1_0__f_clk_regs`` at (45.6, 37.3) um, and so does
+``clkbuf_leaf_11_clk_regs``::
+
+    clkbuf_1_0__f_clk_regs/Y      arrival 215.3 ps
+    clkbuf_leaf_10_clk_regs/A     arrival 273.7 ps, slew 176.2 ps
+    clkbuf_leaf_11_clk_regs/A     arrival 270.8 ps, slew 168.5 ps
+    clkbuf_leaf_6_clk_regs/A      arrival 227.3 ps, slew 47.5 ps (another branch)
+
+The same probe on the database before the ECO, with the ECO's own
+extraction, gave the same figures within 0.4 ps, so the ECO's rerouting
+is not the cause. The tree stage moves every leaf buffer more than 5 um
+from the centre of its registers onto that centre, for the clock-pin
+slew at TT, and leaf 10 now sits 41 um from its driver. Whether the move
+or the route of that net (run 17 had the same symptom from clock wires
+on M2 and M3, ``runs/slice_clock_layers.rst``) sets the slew was not
+settled in this run.
+
+The top was placed again on the new slice views (synthesis and the
+floorplan were skipped, as the slice's LEF did not change). Placement
+read setup +5.3 ps at SS with ideal clocks. The tree stage put the slices
+22.9, 6.8, 2.6 and 11.7 ps after their lanes against an aim of 10 ps,
+with the offsets of run 43 (``flow/sge_top/clock_offsets.tcl``) on a new
+placement. Global routing ended with no overflow at 22.3% of the
+resources.
+
+Not run or not read
+-------------------
+
+- The top's detailed routing was running when this record was written;
+  nothing after global routing is known, and the top will be placed again
+  on the mended slice.
+- The clock offsets were not measured on the new placement.
+- The slice's mutant survivors other than the two in the BIST march were
+  not read again after the RTL change.

@@ -11,19 +11,26 @@ spine and the three top SRAMs.
 
 ![The routed sge_slice: eight banks along the north edge, steering and readout below](doc/images/sge_slice.png)
 
-The signed-off `sge_slice` (122.0 x 58.3 um), run 24.
+The `sge_slice` (122.0 x 58.3 um) of run 24, signed off on the RTL before
+commit `23caf6b`.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um), run 45: the west block with the
-descriptor queue and the tag tables, the four slices under the strip of
-`pt_in` port buffers along the north edge, and the spine band below them.
-It is routed to GDS; its sign-off is open on two checks: two pins over
-the slew limit on one net, and the command's drop model.
+The routed top (656.0 x 104.8 um), run 45, of the RTL before commit
+`23caf6b`: the west block with the descriptor queue and the tag tables,
+the four slices under the strip of `pt_in` port buffers along the north
+edge, and the spine band below them. Its sign-off was open on two checks:
+two pins over the slew limit on one net, and the command's drop model.
 
 ## Targets and results
 
-The figures come from run 45 (`runs/top_eighth_route.rst`). Run 44 was
+The RTL changed at commit `23caf6b`, for three defects that bench tests
+show at the ports (below, and `runs/rtl_change_rebuild.rst`). The bench,
+coverage and mutant rows are of the present RTL and bench (commit
+`ae1756a`, sign-off's function checks run alone). Every layout figure in
+the table is of the RTL before that change, from run 45
+(`runs/top_eighth_route.rst`), and no layout of the present RTL is signed
+off yet. Run 44 was
 `make signoff` at commit `86deb78` in run 43's build folder: the stages
 up to placement were skipped by their content stamps, and the top was
 rebuilt from the tree stage to GDS with the ECO stage of commit
@@ -44,9 +51,9 @@ sign-off figures in `runs/signoff.csv`.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off, run 45 |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 26 and 16 | same |
-| Gate simulation from four start states | 24 of 24 runs pass at each level | same |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off's function checks at `ae1756a` |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 27 and 16 | same |
+| Gate simulation from four start states | 24 of 24 runs pass at each level | top run 45; slice run 47, present RTL |
 | Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, runs 24 and 45 |
 | Slice hold at FF | +1.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 39.4 ps | same |
@@ -74,20 +81,37 @@ sign-off figures in `runs/signoff.csv`.
 
 ## Status
 
-`sge_slice` is signed off: `signoff run signoff/sge_slice.toml` gives
-SIGNOFF PASS on run 45, as on run 24. The top is routed to GDS and is not
-signed off: on run 45 its sign-off gives SIGNOFF OPEN, passing every
-check but electrical (two pins over the slew limit on one net) and ir
-(the command's drop model, 'tool:' row, for which the own check stands
-in). Setup and hold are met at every corner and mode. The RTL is frozen at
-commit `19bd59d`. A later change to it needs a reason from a report, a
-review or a failing test. There are three since. Two are laid out since
+Neither level is signed off on the present RTL. The RTL is frozen at
+commit `19bd59d`, and a later change to it needs a reason from a report, a
+review or a failing test. There are four since. Two are laid out since
 run 34 (the output FIFO's read select in nine copies, and the command
 counters counting a status word a cycle after it leaves,
 `runs/top_eco.rst`). The third, for run 38's setup miss at `sts_ready`,
 forms `sge_cmd`'s outstanding count and next status word ahead of
-`sts_ready` (`afb0cf4`). It is proven equivalent to the previous module
-and is laid out in run 43.
+`sts_ready` (`afb0cf4`, proven equivalent, laid out in run 43). The
+fourth, commit `23caf6b`, mends three defects seen at the ports: a
+configuration write other than `CTRL` while pause was 1 hung the command
+port, a second rise of BIST start in one select period ran no march, and
+`MBIST_STAT` could read a failed memory test as a pass for up to two
+`tck` edges after a core reset. Each has a bench test that fails on the
+RTL before it (`runs/rtl_change_rebuild.rst`).
+
+Run 47 (`make signoff` in the build folder of run 46, which began empty
+at `23caf6b`, with the slice ECO of `605cd8a`) gives for the slice
+SIGNOFF FAIL on clocks alone: port skew 53.0 ps at SS against 50, at 12
+port registers behind two leaf buffers whose shared input net has 176 ps
+of slew. Every other slice check passes, setup (+15.5 ps) and hold
+(+8.0 ps) among them, and `runs/signoff.csv` holds these figures for the
+slice. The top was placed on this slice's views and was in detailed
+routing when this was written. It will be placed again once the slice's
+tree is mended, so no top figure of the present RTL is given.
+
+On the RTL before `23caf6b`, the slice gave SIGNOFF PASS (runs 24 and
+45) and the top SIGNOFF OPEN (run 45), passing every check but
+electrical (two pins over the slew limit on one net) and ir (the
+command's drop model, 'tool:' row, for which the own check stands in),
+with setup and hold met at every corner and mode. `runs/signoff.csv`
+holds the top's figures of run 45.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
@@ -101,8 +125,9 @@ Closed:
   both levels.
 - Constraints by mode, and the flow from synthesis to GDS at both levels
   at 1.0 GHz.
-- The slice, signed off: routed to GDS through an ECO stage at 53.7%
-  utilization, with its views bounded by derated timing at every pin, and
+- The slice of the RTL before `23caf6b`, signed off (runs 24 and 45):
+  routed to GDS through an ECO stage at 53.7% utilization, with its views
+  bounded by derated timing at every pin, and
   every one of its sign-off checks passing. Its own hold repair keeps
   10 ps beyond the hold uncertainty, more than the 4 to 6 ps that flat
   timing loses inside a block.
@@ -154,7 +179,19 @@ Closed:
   and wrote all 59 views of both levels; the integration notes' drop
   tables and maps are run 45's.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
+- The present RTL has no signed-off layout. The slice of run 47 fails
+  sign-off's clocks check on port skew (53.0 ps at SS against 50). The
+  late registers hang on `clkbuf_leaf_10_clk_regs` and
+  `clkbuf_leaf_11_clk_regs`, whose input net from
+  `clkbuf_1_0__f_clk_regs` reads 176 ps of slew (other leaves about 47
+  ps) on the database before the ECO as after it. The tree stage moves
+  each leaf buffer onto its registers, and this one sits 41 um from its
+  driver; whether the move or the net's route sets the slew is not yet
+  known. The top must be built again on the mended slice.
+
+On the RTL before `23caf6b` (each stands in `signoff/pending` with its
+figure):
 - Slew: two pins over the 320 ps limit at SS, both on `net12211`, from a
   BUFx5 to `u_link/_2479_/B` (332.8 ps) and `u_drain/smem_data[138]`
   (324.0 ps). The wire sets most of it: a trial of the ECO's second slew
@@ -174,10 +211,24 @@ Listed weaknesses:
   changes anything at the top's ports. The argument for the first rests on
   the drain never sending bytes its own tile did not write, which the
   bench checks but nothing proves.
-- The slice's mutant run leaves eight survivors and meets its bar with one
-  to spare. Seven match at the ports over all runs. The eighth (bank 1's
-  read enable stuck at 1) changes `smem_data` while `smem_valid` is 0 in
-  test mode, which the interface leaves open.
+- The slice's mutant run leaves seven survivors (run 47: 27 of 30 and
+  16 of 20 caught). Bank 1's read enable stuck at 1 changes `smem_data`
+  while `smem_valid` is 0 in test mode, which the interface leaves open.
+  Two lie in the march of the BIST controller. With `out_even` stuck at 0
+  the even bits are never written 1, which the bench's stuck-at-1 faults
+  and its coupling fault on an odd bit do not notice; a coupling fault on
+  an even bit would, and is not written yet. With `paired` stuck at 1 in
+  the half-step register, the last element reads every other word, which
+  no fault model of the bench reaches. The other four were not read
+  again after the RTL change.
+- The tests of the RTL change have gaps: `bist_restart` reads nothing
+  between 1,900 and about 2,562 cycles after a new start, so an early
+  done there would pass; the clearing of the fail bits at a new start is
+  not visible at the ports while the injected fault stays; the capture
+  sweep of `bist_reset_read` keeps one `tck` to `clk` phase apart from
+  four odd offsets; `cfg_pause_write` writes only `ID` while paused.
+- The merged `mbist` bench run now simulates 140 us (1.5 s), against
+  20 us before, which lengthens the mutant and gate-simulation runs.
 - The bounded slice views are pessimistic by up to 22.4 ps on the BIST
   select, and every setup by at least 7.5 ps. The slow view's
   clock-to-output is still 1.9 ps optimistic at `pt_out[0]`, within the
