@@ -120,8 +120,8 @@ registers over 16 by 17 um, takes its input from
     clkbuf_leaf_6_clk_regs/A      arrival 227.3 ps, slew 47.5 ps (another branch)
 
 The same probe on the database before the ECO, with the ECO's own
-extraction, gave the same figures within 0.4 ps, so the ECO's rerouting
-is not the cause. The tree stage moves every leaf buffer more than 5 um
+extraction, gave 274.7 ps and 179.9 ps at leaf 10's input, so the ECO's
+rerouting is not the cause. The tree stage moves every leaf buffer more than 5 um
 from the centre of its registers onto that centre, for the clock-pin
 slew at TT, and leaf 10 now sits 41 um from its driver. Whether the move
 or the route of that net (run 17 had the same symptom from clock wires
