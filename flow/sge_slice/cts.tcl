@@ -39,6 +39,59 @@ foreach inst [$block getInsts] {
   }
 }
 puts "moved $moved leaf clock buffers to their registers"
+
+# BANK ROW CROSSINGS
+# A branch buffer in a steering channel may drive leaves on both sides of
+# the bank row. Global routing keeps clock wires on M4 to M6, finds the
+# channel full and takes such a net around the end of the row, which the
+# estimate here cannot see. The leaves south of the row get a copy of their
+# branch buffer among them, fed from the branch buffer's own input net,
+# whose driver is south of the row too.
+set row_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend row_bottom [lindex [$inst getLocation] 1] }
+}
+set row_bottom [tcl::mathfunc::min {*}$row_bottom]
+set crossings {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  if {[lindex [$inst getLocation] 1] < $row_bottom} continue
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} continue
+  set parent [$input getFirstOutput]
+  if {$parent eq "NULL" || [lindex [[$parent getInst] getLocation] 1] >= $row_bottom} continue
+  set south {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match clkbuf* [$sink getName]] && [lindex [$sink getLocation] 1] < $row_bottom} {
+      lappend south $iterm
+    }
+  }
+  if {[llength $south]} { lappend crossings [list $inst $input $south] }
+}
+foreach crossing $crossings {
+  lassign $crossing inst input south
+  set name [$inst getName]_south
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $south {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $twin setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $twin setPlacementStatus PLACED
+  puts "[$inst getName]: [llength $south] leaves south of the bank row given to $name"
+}
 detailed_placement
 
 # CLOCK GATES
