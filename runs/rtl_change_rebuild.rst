@@ -121,27 +121,81 @@ registers over 16 by 17 um, takes its input from
 
 The same probe on the database before the ECO, with the ECO's own
 extraction, gave 274.7 ps and 179.9 ps at leaf 10's input, so the ECO's
-rerouting is not the cause. The tree stage moves every leaf buffer more than 5 um
-from the centre of its registers onto that centre, for the clock-pin
-slew at TT, and leaf 10 now sits 41 um from its driver. Whether the move
-or the route of that net (run 17 had the same symptom from clock wires
-on M2 and M3, ``runs/slice_clock_layers.rst``) sets the slew was not
-settled in this run.
+rerouting is not the cause.
 
-The top was placed again on the new slice views (synthesis and the
+Scratch trials from run 47's placement (the tree stage and global routing
+in folders of their own, four threads) found the cause in the tree's
+topology, not in the leaf step, which moved neither leaf:
+
+- ``clkbuf_1_0__f_clk_regs`` sits in the steering channel between banks 2
+  and 3 and drives four leaves in the bank row and two below it (10 and
+  11). Global routing keeps clock wires on M4 to M6 and took the net round
+  the west end of the row: 195 um in all, 191.5 um of it on M4 to M6, down
+  M5 along the die's west edge. Sign-off's extraction gives 3,575 ohm from
+  the driver to leaf 10, whose straight distance is 41 um.
+- The tree stage's estimate cannot see the detour: it gives leaf 10 an
+  input slew of 43.5 ps, against 176 ps at sign-off. Global routing's own
+  estimate reproduces the miss (199.9 ps, port skew 58.7 ps with 17
+  registers over).
+- ``clkbuf_1_1__f_clk_regs`` has the same layout with leaves 8 and 9.
+
+The fix (``e723061``) gives the leaves south of the row a copy of their
+branch buffer among them, fed from the branch buffer's input net, so the
+tree keeps its depth. At global routing, on the same placement (estimate,
+SS; the worst clock-pin slew at TT):
+
+.. list-table:: Slice tree, run 47 against the fix, at global routing
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - Fix
+   * - Port skew, latest minus mean
+     - 58.7 ps (17 registers over 50)
+     - 23.6 ps (none over)
+   * - Leaf 10 and 11 input slew
+     - 199.9, 193.7 ps
+     - 18.1, 18.2 ps
+   * - Worst clock-pin slew, TT
+     - 49.1 ps
+     - 51.8 ps (at most 60)
+   * - Global routing's hold repair
+     - ends at -11.8 ps
+     - ends at +10.1 ps
+   * - Cells added
+     -
+     - 2 (BUFx24)
+
+The top of run 47 was placed again on the new slice views (synthesis and the
 floorplan were skipped, as the slice's LEF did not change). Placement
 read setup +5.3 ps at SS with ideal clocks. The tree stage put the slices
 22.9, 6.8, 2.6 and 11.7 ps after their lanes against an aim of 10 ps,
 with the offsets of run 43 (``flow/sge_top/clock_offsets.tcl``) on a new
 placement. Global routing ended with no overflow at 22.3% of the
-resources.
+resources, and its repair left setup at -48.7 ps and hold at +25.0 ps on
+its own estimate (flow SDC); the route stage's slew pass then added 149
+buffers, and the slices' clock pins read 61.3 to 62.4 ps of slew against
+the views' 50 ps. Run 47 was stopped at the start of the top's detailed
+routing, once the slice fix had been judged, since the top reads the
+slice's views.
+
+Run 48
+------
+
+Run 48 is ``make signoff`` at ``e723061`` in the same build folder: the
+slice from its tree stage with the fix above, its sign-off beside the
+top's build, and the top from placement on the new slice views.
 
 Not run or not read
 -------------------
 
-- The top's detailed routing was running when this record was written;
-  nothing after global routing is known, and the top will be placed again
-  on the mended slice.
+- The top of runs 46 to 48 has not been routed in detail.
+- Which paths set run 47's -48.7 ps at the top's global routing was not
+  read.
+- Bank 6's gated tree also spans the bank row (its root buffer in a
+  channel drives leaves below and inside the row) and is not covered by
+  the fix; its registers are at the early end of the port registers.
+  The leaf nets' guides are M1 to M3 only.
 - The clock offsets were not measured on the new placement.
 - The slice's mutant survivors other than the two in the BIST march were
   not read again after the RTL change.

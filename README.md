@@ -181,14 +181,15 @@ Closed:
 
 Open:
 - The present RTL has no signed-off layout. The slice of run 47 fails
-  sign-off's clocks check on port skew (53.0 ps at SS against 50). The
-  late registers hang on `clkbuf_leaf_10_clk_regs` and
-  `clkbuf_leaf_11_clk_regs`, whose input net from
-  `clkbuf_1_0__f_clk_regs` reads 176 ps of slew (other leaves about 47
-  ps) on the database before the ECO as after it. The tree stage moves
-  each leaf buffer onto its registers, and this one sits 41 um from its
-  driver; whether the move or the net's route sets the slew is not yet
-  known. The top must be built again on the mended slice.
+  sign-off's clocks check on port skew (53.0 ps at SS against 50, a row
+  in `signoff/pending`). The late registers hang on two leaf buffers
+  below the bank row whose branch buffer sits in a steering channel, and
+  global routing took that clock net round the end of the row (195 um
+  where the straight distance is 41 um). The tree stage now gives such
+  leaves a copy of their branch buffer among them (`e723061`), which
+  took the global-route estimate of port skew from 58.7 to 23.6 ps in a
+  trial; run 48 lays it out. The top must then be built on the new
+  slice.
 
 On the RTL before `23caf6b` (each stands in `signoff/pending` with its
 figure):
