@@ -184,12 +184,35 @@ Run 48
 
 Run 48 is ``make signoff`` at ``e723061`` in the same build folder: the
 slice from its tree stage with the fix above, its sign-off beside the
-top's build, and the top from placement on the new slice views.
+top's build, and the top from the new slice views. The tree stage gave the
+two copies (``clkbuf_1_0__f_clk_regs_south`` and
+``clkbuf_1_1__f_clk_regs_south``, two leaves each), and the slice's ECO
+read -46.3 ps before and +43.5 ps after its swaps (31 cells resized).
+
+Sign-off's clocks and slack checks, run alone on run 48's slice in a
+folder of their own while the full sign-off went on::
+
+    PASS  slack        54 of 54 items passed
+    FAIL  clocks       15 of 16 items passed
+          fail pending/*: nothing fails under the pending row
+          sge_slice:clocks: remove the row
+    figures: setup_slack_ns=0.004869 hold_slack_ns=0.009279
+             port_skew_ns=0.0243 clock_slew_ps=36.4
+
+Port skew is 24.3 ps at SS (run 47: 53.0 ps), and the only failure was
+the pending row, which was then removed. Setup is +4.9 ps at SS and hold
++9.3 ps at FF. The full sign-off of run 48's slice had passed grid,
+routing, parasitics, slack, electrical, corners, macros and rtl when this
+record was written, and was still running; its verdict is not known here.
+The top's synthesis ran again, since the slice's LEF changed with the
+new cells.
 
 Not run or not read
 -------------------
 
-- The top of runs 46 to 48 has not been routed in detail.
+- The top of runs 46 to 48 has not been routed in detail; run 48's top
+  was in its synthesis when this record was written.
+- The full sign-off of run 48's slice had not ended.
 - Which paths set run 47's -48.7 ps at the top's global routing was not
   read.
 - Bank 6's gated tree also spans the bank row (its root buffer in a

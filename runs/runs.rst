@@ -16,7 +16,7 @@ runs 29 and 31. Run 30's are the flow's view at global routing. Run 32's are
 the ECO's extracted view after its repair, and its DRC column the router's
 own count. Run 33's are the global-route estimate with the ``func`` SDC,
 run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
-43's, 44's, 45's, 46's and 47's are sign-off's.
+43's, 44's, 45's, 46's, 47's and 48's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -501,4 +501,14 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
      - 0
      - 0 (sign-off)
      - 1,457
+     - rtl_change_rebuild
+   * - 48
+     - sge_slice
+     - ``make signoff`` at ``e723061`` in run 46's build folder, from the slice's tree stage (a copy of each branch buffer whose net crosses the bank row, 2 cells): sign-off's clocks and slack run alone pass but for the stale pending row (port skew 24.3 ps at SS, removed from pending); the full sign-off still running at this record; the top from synthesis
+     - +4.9
+     - 0
+     - +9.3
+     - 0
+     - 0 (sign-off)
+     -
      - rtl_change_rebuild

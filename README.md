@@ -97,14 +97,13 @@ port, a second rise of BIST start in one select period ran no march, and
 RTL before it (`runs/rtl_change_rebuild.rst`).
 
 Run 47 (`make signoff` in the build folder of run 46, which began empty
-at `23caf6b`, with the slice ECO of `605cd8a`) gives for the slice
-SIGNOFF FAIL on clocks alone: port skew 53.0 ps at SS against 50, at 12
-port registers behind two leaf buffers whose shared input net has 176 ps
-of slew. Every other slice check passes, setup (+15.5 ps) and hold
-(+8.0 ps) among them, and `runs/signoff.csv` holds these figures for the
-slice. The top was placed on this slice's views and was in detailed
-routing when this was written. It will be placed again once the slice's
-tree is mended, so no top figure of the present RTL is given.
+at `23caf6b`, with the slice ECO of `605cd8a`) gave for the slice SIGNOFF
+FAIL on clocks alone (port skew 53.0 ps at SS against 50); every other
+slice check passed, and `runs/signoff.csv` holds these figures for the
+slice. Run 48 (`e723061`, the tree fix below) brings port skew to 24.3 ps
+in sign-off's clocks check run alone; its full slice sign-off and the top
+were still running at this commit, so no top figure of the present RTL is
+given.
 
 On the RTL before `23caf6b`, the slice gave SIGNOFF PASS (runs 24 and
 45) and the top SIGNOFF OPEN (run 45), passing every check but
@@ -113,7 +112,7 @@ command's drop model, 'tool:' row, for which the own check stands in),
 with setup and hold met at every corner and mode. `runs/signoff.csv`
 holds the top's figures of run 45.
 
-Closed:
+Closed (the layout items are of the RTL before `23caf6b`):
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
   (`doc/integration.rst`, with the drop per rail at every slice and SRAM
   and a map of each rail), design review table with every finding tied
@@ -180,16 +179,17 @@ Closed:
   tables and maps are run 45's.
 
 Open:
-- The present RTL has no signed-off layout. The slice of run 47 fails
-  sign-off's clocks check on port skew (53.0 ps at SS against 50, a row
-  in `signoff/pending`). The late registers hang on two leaf buffers
-  below the bank row whose branch buffer sits in a steering channel, and
-  global routing took that clock net round the end of the row (195 um
-  where the straight distance is 41 um). The tree stage now gives such
-  leaves a copy of their branch buffer among them (`e723061`), which
-  took the global-route estimate of port skew from 58.7 to 23.6 ps in a
-  trial; run 48 lays it out. The top must then be built on the new
-  slice.
+- The present RTL has no signed-off layout. The slice of run 47 failed
+  sign-off's clocks check on port skew (53.0 ps at SS against 50). The
+  late registers hung on two leaf buffers below the bank row whose branch
+  buffer sits in a steering channel, and global routing took that clock
+  net round the end of the row (195 um where the straight distance is 41
+  um). The tree stage now gives such leaves a copy of their branch buffer
+  among them (`e723061`). On run 48's slice, sign-off's clocks and slack
+  checks run alone pass (port skew 24.3 ps, setup +4.9 ps, hold +9.3 ps);
+  its full sign-off was still running at this commit, so the slice is not
+  yet signed off. The top must then be built on the new slice, which run
+  48 had begun.
 
 On the RTL before `23caf6b` (each stands in `signoff/pending` with its
 figure):
