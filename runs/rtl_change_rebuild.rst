@@ -201,20 +201,65 @@ folder of their own while the full sign-off went on::
 
 Port skew is 24.3 ps at SS (run 47: 53.0 ps), and the only failure was
 the pending row, which was then removed. Setup is +4.9 ps at SS and hold
-+9.3 ps at FF. The full sign-off of run 48's slice had passed grid,
-routing, parasitics, slack, electrical, corners, macros and rtl when this
-record was written, and was still running; its verdict is not known here.
-The top's synthesis ran again, since the slice's LEF changed with the
-new cells.
++9.3 ps at FF.
+
+The session that started run 48 ended before its full slice sign-off
+did. The next one ran ``make signoff`` again at ``a9e1d8d`` in the same
+build folder: every slice stage and the abstract were skipped by their
+content stamps, the slice's sign-off ran in full, and the top went on
+from its tree stage. The slice's sign-off::
+
+    PASS  clocks       15 of 15 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS sge_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, sign-off
+     - Run 47
+     - Run 48
+   * - Verdict
+     - FAIL (clocks)
+     - PASS
+   * - Setup at SS (ps)
+     - +15.5
+     - +4.9 (``ln_mode[0]`` into bank 7's data register)
+   * - Hold at FF (ps)
+     - +8.0
+     - +9.3
+   * - Port skew at SS (ps)
+     - 53.0
+     - 24.3
+   * - Clock-pin slew at TT (ps)
+     -
+     - 36.4
+   * - Worst slew at SS (ps)
+     -
+     - 290.8 (``u_pt/_216_/A``)
+   * - Static drop, VDD and VSS
+     -
+     - 0.17% and 0.19%
+   * - Power at the workload (mW)
+     - 30.88
+     - 30.80
+   * - Mutants caught
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+``runs/signoff.csv`` holds run 48's slice figures.
 
 Not run or not read
 -------------------
 
-- The top of runs 46 to 48 has not been routed in detail; run 48's top
-  was in its synthesis when this record was written.
-- The full sign-off of run 48's slice had not ended.
 - Which paths set run 47's -48.7 ps at the top's global routing was not
-  read.
+  read. Run 48's global routing repaired setup to +5.0 ps on its own
+  estimate.
 - Bank 6's gated tree also spans the bank row (its root buffer in a
   channel drives leaves below and inside the row) and is not covered by
   the fix; its registers are at the early end of the port registers.

@@ -504,7 +504,7 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
      - rtl_change_rebuild
    * - 48
      - sge_slice
-     - ``make signoff`` at ``e723061`` in run 46's build folder, from the slice's tree stage (a copy of each branch buffer whose net crosses the bank row, 2 cells): sign-off's clocks and slack run alone pass but for the stale pending row (port skew 24.3 ps at SS, removed from pending); the full sign-off still running at this record; the top from synthesis
+     - ``make signoff`` at ``e723061`` in run 46's build folder, from the slice's tree stage (a copy of each branch buffer whose net crosses the bank row, 2 cells): slice SIGNOFF PASS (port skew 24.3 ps at SS, clock-pin slew 36.4 ps at TT, drop 0.17% and 0.19%); the full sign-off ran in a second ``make signoff`` at ``a9e1d8d`` with every slice stage skipped by its stamps; the top from synthesis
      - +4.9
      - 0
      - +9.3

@@ -7,18 +7,18 @@ sge_slice,bench_stream_bf16t_pct,100
 sge_slice,bench_stream_fp32t_pct,100
 sge_slice,bench_stream_fp8t_pct,50
 sge_slice,bench_stream_plain_pct,99.69
-sge_slice,cell_area_um2,1456.59
+sge_slice,cell_area_um2,1433.16
 sge_slice,core_area_um2,7026.51
 sge_slice,die_area_um2,7117.37
 sge_slice,excepted_endpoints,0
 sge_slice,exceptions,7
-sge_slice,hold_slack_ns,0.007993
+sge_slice,hold_slack_ns,0.009279
 sge_slice,period_ns,1
-sge_slice,power_mw,30.8822
-sge_slice,setup_slack_ns,0.015465
+sge_slice,power_mw,30.796
+sge_slice,setup_slack_ns,0.004869
 sge_slice,synth_cells,11860
 sge_slice,timed_endpoints,9915
-sge_slice,wire_length_um,124263
+sge_slice,wire_length_um,122762
 sge_top,bench_cycles,4760
 sge_top,bench_peak_from_ns,1654
 sge_top,bench_peak_to_ns,4214

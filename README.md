@@ -11,8 +11,8 @@ spine and the three top SRAMs.
 
 ![The routed sge_slice: eight banks along the north edge, steering and readout below](doc/images/sge_slice.png)
 
-The `sge_slice` (122.0 x 58.3 um) of run 24, signed off on the RTL before
-commit `23caf6b`.
+The `sge_slice` (122.0 x 58.3 um) of run 48, signed off on the present
+RTL.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
@@ -54,13 +54,13 @@ sign-off figures in `runs/signoff.csv`.
 | Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off's function checks at `ae1756a` |
 | Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 27 and 16 | same |
 | Gate simulation from four start states | 24 of 24 runs pass at each level | top run 45; slice run 47, present RTL |
-| Slice setup at SS, 1.0 GHz | +21.0 ps | slice sign-off, runs 24 and 45 |
-| Slice hold at FF | +1.3 ps | same |
-| Slice port skew at SS, at most 50 ps | 39.4 ps | same |
-| Slice clock-pin slew at TT, at most 60 ps | 36.8 ps | same |
-| Slice power at the workload | 30.95 mW | same |
-| Slice static drop, 0.3% a rail | 0.19% (VDD), 0.21% (VSS) | same |
-| Slice DRC, LVS, routing, slew | clean (worst slew 288.6 ps against 320) | same |
+| Slice setup at SS, 1.0 GHz | +4.9 ps | slice sign-off, run 48, present RTL |
+| Slice hold at FF | +9.3 ps | same |
+| Slice port skew at SS, at most 50 ps | 24.3 ps | same |
+| Slice clock-pin slew at TT, at most 60 ps | 36.4 ps | same |
+| Slice power at the workload | 30.80 mW | same |
+| Slice static drop, 0.3% a rail | 0.17% (VDD), 0.19% (VSS) | same |
+| Slice DRC, LVS, routing, slew | clean (worst slew 290.8 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
 | Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 45 |
@@ -98,12 +98,12 @@ RTL before it (`runs/rtl_change_rebuild.rst`).
 
 Run 47 (`make signoff` in the build folder of run 46, which began empty
 at `23caf6b`, with the slice ECO of `605cd8a`) gave for the slice SIGNOFF
-FAIL on clocks alone (port skew 53.0 ps at SS against 50); every other
-slice check passed, and `runs/signoff.csv` holds these figures for the
-slice. Run 48 (`e723061`, the tree fix below) brings port skew to 24.3 ps
-in sign-off's clocks check run alone; its full slice sign-off and the top
-were still running at this commit, so no top figure of the present RTL is
-given.
+FAIL on clocks alone (port skew 53.0 ps at SS against 50). Run 48
+(`e723061`, a copy of each branch clock buffer whose net crossed the bank
+row) gives the slice SIGNOFF PASS on the present RTL, with port skew
+24.3 ps, and `runs/signoff.csv` holds its slice figures. The top of run
+48 was in its sign-off at this commit, so no top figure of the present
+RTL is given.
 
 On the RTL before `23caf6b`, the slice gave SIGNOFF PASS (runs 24 and
 45) and the top SIGNOFF OPEN (run 45), passing every check but
