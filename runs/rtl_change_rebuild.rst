@@ -254,6 +254,93 @@ from its tree stage. The slice's sign-off::
 
 ``runs/signoff.csv`` holds run 48's slice figures.
 
+The top of run 48 was built from synthesis on the new slice views. The tree
+stage put the slices 21.7, 14.3, -0.3 and 10.7 ps after their lanes
+(aim 10). Global routing ended with no overflow at 22.8% of the
+resources, and its repair brought setup to +5.0 ps on its own estimate
+(run 47: -48.7 ps). Detailed routing took 3 h 12 min and ended with no
+violation. The ECO read -27.1 ps of setup and -6.0 ps of hold on the
+extracted wires, and +13.8 ps and +1.0 ps after its swaps (160 cells at
+another threshold), with no pin over the slew limit. The top's
+sign-off::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row
+          sge_top:electrical: remove the row
+    PASS  slack        63 of 63 items passed
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.3193 % (at most 2.1), 23.2 mV at u_slice3
+          fail drop/VSS: 2.7066 % (at most 2.1), 18.9 mV at u_slice1
+    FAIL  clocks       17 of 24 items passed
+          fail slew/func/TT: 175.86 ps (at most 60),
+            u_tap/fail_meta[1]$_DFF_P_/CLK; 5 of 12401 pins over
+          fail port_skew/func/TT/clk: 0.05012 ns (at most 0.05),
+            u_spine3/pt_out[68]$_DFF_P_/CLK at 0.5658, mean 0.5157
+          fail port_skew/func/FF/clk: 0.056404 ns (at most 0.05),
+            u_spine3/pt_out[68]$_DFF_P_/CLK at 0.4855, mean 0.4291;
+            128 of 2576 port registers over
+    SIGNOFF FAIL sge_top (not signed off): 26 passed; failed: clocks,
+      electrical; open: ir
+
+Every electrical item passes (worst slew 320.0 ps at SS against 320, at
+the input of the tck buffer below), so the row of run 45's slew miss
+was removed, and the sign-off was started again in a folder of its own
+without it. Setup is +11.2 ps at SS (``sts_ready`` into
+``u_drain/done_complete[2]``) and hold +1.0 ps at FF (``u_tag/f_data[131]``
+into ``u_spine1/ln_data[3]``), in every mode.
+
+The clock-pin slew miss is new with the RTL change. The fail bits' first
+``tck`` stages (``u_tap/fail_meta``) are placed beside their sources, the
+BIST fail registers of the four spine lanes, so they lie along the spine
+far from the test access port's other registers. The tree stage gives the
+far registers of a leaf a buffer of their own at their centre. For one
+leaf that buffer (``u_tap/clkbuf_clknet_4_5_0_tck_far17306``, BUFx12) sits
+at (241.2, 35.1) um with its five registers from x 140.1 to 400.9 um, fed
+from (453.8, 31.1) um, so its input reaches the data slew limit and its
+sinks 175.86 ps. Either the first stages are held near the port at
+placement or the far registers are split into groups by distance. Neither
+has been tried.
+
+Port skew passes at SS (38.7 ps) but fails at TT and FF, where lane 3's
+registers are the latest; the ECO's clock trim reported the same register
+at 56.4 ps about the mean at the fast corner and changes thresholds only.
+Run 45's top read 43.5, 32.5 and 26.0 ps at SS, TT and FF. Why the
+spread grows at the fast corner on this placement has not been read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Run 45 (RTL before ``23caf6b``)
+     - Run 48
+   * - Verdict
+     - OPEN (electrical, ir)
+     - FAIL (clocks, and electrical on the stale row); ir open
+   * - Setup at SS (ps)
+     - +9.2
+     - +11.2
+   * - Hold at FF (ps)
+     - +0.5
+     - +1.0
+   * - Pins over the slew limit
+     - 2
+     - 0
+   * - Port skew SS, TT, FF (ps)
+     - 43.5, 32.5, 26.0
+     - 38.7, 50.1, 56.4
+   * - Clock-pin slew at TT (ps)
+     - 47.4
+     - 175.86 (5 pins over 60)
+   * - Sign-off's drop, VDD and VSS
+     - 3.3%, 2.7%
+     - 3.32%, 2.71%
+   * - Power at the workload (mW)
+     - 180.9
+     - 182.2
+   * - Detailed routing
+     - 0 violations
+     - 0 violations, 3 h 12 min
+
 Not run or not read
 -------------------
 
@@ -265,5 +352,7 @@ Not run or not read
   the fix; its registers are at the early end of the port registers.
   The leaf nets' guides are M1 to M3 only.
 - The clock offsets were not measured on the new placement.
+- The cause of the top's port skew at TT and FF was not read, and no fix
+  of the ``tck`` far buffer was tried.
 - The slice's mutant survivors other than the two in the BIST march were
   not read again after the RTL change.

@@ -512,3 +512,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
      - 0 (sign-off)
      -
      - rtl_change_rebuild
+   * - 48
+     - sge_top
+     - the top from synthesis on run 48's slice views, detailed routing with no violation (3 h 12 min), ECO, GDS; SIGNOFF FAIL on clocks (clock-pin slew 175.86 ps at TT on the five far ``tck`` registers of one leaf, port skew 50.1 ps at TT and 56.4 ps at FF) and on electrical's stale pending row (every item passes); ir open ('tool:' row, VDD 3.32%, VSS 2.71%)
+     - +11.2
+     - 0
+     - +1.0
+     - 0
+     - 0 (sign-off)
+     -
+     - rtl_change_rebuild

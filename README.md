@@ -16,32 +16,25 @@ RTL.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um), run 45, of the RTL before commit
-`23caf6b`: the west block with the descriptor queue and the tag tables,
-the four slices under the strip of `pt_in` port buffers along the north
-edge, and the spine band below them. Its sign-off was open on two checks:
-two pins over the slew limit on one net, and the command's drop model.
+The routed top (656.0 x 104.8 um) of run 48, on the present RTL: the
+west block with the descriptor queue and the tag tables, the four slices
+along the north edge, and the spine band below them. Its sign-off fails
+on clock slew and port skew, and the command's drop model stays open.
 
 ## Targets and results
 
 The RTL changed at commit `23caf6b`, for three defects that bench tests
-show at the ports (below, and `runs/rtl_change_rebuild.rst`). The bench,
-coverage and mutant rows are of the present RTL and bench (commit
-`ae1756a`, sign-off's function checks run alone). Every layout figure in
-the table is of the RTL before that change, from run 45
-(`runs/top_eighth_route.rst`), and no layout of the present RTL is signed
-off yet. Run 44 was
-`make signoff` at commit `86deb78` in run 43's build folder: the stages
-up to placement were skipped by their content stamps, and the top was
-rebuilt from the tree stage to GDS with the ECO stage of commit
-`fa14789`. Run 45 is `make signoff` at commit `4628ab8` on run 44's
-routes, with the ECO stage of commit `17ce2df`: it ran the slice's
-sign-off again (SIGNOFF PASS, the figures of run 24), the top's ECO and
-final stages, the top's sign-off and `bash tests/run_own_signoff.sh`.
-The top's sign-off gives SIGNOFF OPEN: every check passes but electrical
-(two pins over the slew limit on one net) and ir (the command's drop
-model, a 'tool:' row). The run records are in `runs/`, the recorded
-sign-off figures in `runs/signoff.csv`.
+show at the ports (`runs/rtl_change_rebuild.rst`). The figures below are
+of that RTL, from run 48 unless a row says otherwise. Run 48 is `make
+signoff` at commit `e723061` in the build folder of runs 46 and 47, which
+began empty at `23caf6b`: the slice from its tree stage, the top from
+synthesis. The session that started it ended during the slice's
+sign-off, and `make signoff` at commit `a9e1d8d` finished it in the same
+folder, with every stage that had ended skipped by its content stamps.
+The slice gives SIGNOFF PASS. The top gives SIGNOFF FAIL on clocks
+(clock-pin slew and port skew) and on a stale pending row of electrical,
+whose items all pass, with ir open on a 'tool:' row. The run records are
+in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -51,9 +44,9 @@ sign-off figures in `runs/signoff.csv`.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | sign-off's function checks at `ae1756a` |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | both sign-offs, run 48 |
 | Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 27 and 16 | same |
-| Gate simulation from four start states | 24 of 24 runs pass at each level | top run 45; slice run 47, present RTL |
+| Gate simulation from four start states | 24 of 24 runs pass at each level | both sign-offs, run 48 |
 | Slice setup at SS, 1.0 GHz | +4.9 ps | slice sign-off, run 48, present RTL |
 | Slice hold at FF | +9.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 24.3 ps | same |
@@ -63,106 +56,77 @@ sign-off figures in `runs/signoff.csv`.
 | Slice DRC, LVS, routing, slew | clean (worst slew 290.8 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,003 flops, final netlists) | `tests/run_scan_shift.sh`, run 45 |
-| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 45 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,005 flops, final netlists) | `tests/run_scan_shift.sh`, run 48 |
+| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 48 |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan |
-| Top global routing | no overflow (21.3% of resources) | run 44 |
-| Top detailed routing | no violation after the ninth pass (2 h 27 min) | run 44 |
-| Top DRC, LVS, routing check | clean | top sign-off, run 45 |
-| Top setup at SS, 1.0 GHz | +9.2 ps (`pt_in[235]` into `u_slice1`; the four slices' `pt_in` inputs +9.2 to +10.5 ps, `smem_ready` +10.0 ps), func and mbist | same |
-| Top hold at FF | +0.5 ps (`u_drain/r_half` into `u_spine0/rd_half`) | same |
-| Top slew and capacitance at SS, at most 320 ps | **2 pins over** on one net (332.8 and 324.0 ps); no capacitance over | same |
-| Top port skew, at most 50 ps | 43.5 ps at SS, 32.5 ps at TT, 26.0 ps at FF | same |
-| Top clock-pin slew at TT, at most 60 ps | 47.4 ps (`u_tag/edge1_data[334]`) | same |
-| Engine power at the workload | 180.9 mW | top sign-off, run 45 |
+| Top global routing | no overflow (22.8% of resources) | run 48 |
+| Top detailed routing | no violation (3 h 12 min) | run 48 |
+| Top DRC, LVS, routing check | clean | top sign-off, run 48 |
+| Top setup at SS, 1.0 GHz | +11.2 ps (`sts_ready` into `u_drain/done_complete[2]`), func and mbist | same |
+| Top hold at FF | +1.0 ps (`u_tag/f_data[131]` into `u_spine1/ln_data[3]`) | same |
+| Top slew and capacitance at SS, at most 320 ps | none over (worst 320.0 ps, the input of one `tck` buffer); no capacitance over | same |
+| Top port skew, at most 50 ps | 38.7 ps at SS, **50.1 ps at TT, 56.4 ps at FF** (`u_spine3/pt_out[68]`) | same |
+| Top clock-pin slew at TT, at most 60 ps | **175.86 ps**, 5 of 12,401 pins over (`u_tap/fail_meta[1]`) | same |
+| Engine power at the workload | 182.2 mW | top sign-off, run 48 |
 | Top static drop, 2.1% a rail | VDD 1.26%, VSS 1.40% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 45 |
 | Flat timing across both levels | setup +8.9 ps at SS, hold +0.5 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 45 |
 | SLVT share, at most 35% of cells | 0% slice, 0.0% top (1 of 65,853 cells) | `tests/vt_share.tcl`, run 45 |
 
 ## Status
 
-Neither level is signed off on the present RTL. The RTL is frozen at
-commit `19bd59d`, and a later change to it needs a reason from a report, a
-review or a failing test. There are four since. Two are laid out since
-run 34 (the output FIFO's read select in nine copies, and the command
-counters counting a status word a cycle after it leaves,
-`runs/top_eco.rst`). The third, for run 38's setup miss at `sts_ready`,
-forms `sge_cmd`'s outstanding count and next status word ahead of
-`sts_ready` (`afb0cf4`, proven equivalent, laid out in run 43). The
-fourth, commit `23caf6b`, mends three defects seen at the ports: a
+The slice is signed off on the present RTL (run 48) and the top is not.
+The RTL is frozen at commit `19bd59d`, and a later change to it needs a
+reason from a report, a review or a failing test. There are four since.
+Two are laid out since run 34 (the output FIFO's read select in nine
+copies, and the command counters counting a status word a cycle after it
+leaves, `runs/top_eco.rst`). The third, for run 38's setup miss at
+`sts_ready`, forms `sge_cmd`'s outstanding count and next status word
+ahead of `sts_ready` (`afb0cf4`, proven equivalent, laid out in run 43).
+The fourth, commit `23caf6b`, mends three defects seen at the ports: a
 configuration write other than `CTRL` while pause was 1 hung the command
 port, a second rise of BIST start in one select period ran no march, and
 `MBIST_STAT` could read a failed memory test as a pass for up to two
 `tck` edges after a core reset. Each has a bench test that fails on the
-RTL before it (`runs/rtl_change_rebuild.rst`).
+RTL before it (`runs/rtl_change_rebuild.rst`). The figures in this
+section are of run 48 unless they name another run.
 
-Run 47 (`make signoff` in the build folder of run 46, which began empty
-at `23caf6b`, with the slice ECO of `605cd8a`) gave for the slice SIGNOFF
-FAIL on clocks alone (port skew 53.0 ps at SS against 50). Run 48
-(`e723061`, a copy of each branch clock buffer whose net crossed the bank
-row) gives the slice SIGNOFF PASS on the present RTL, with port skew
-24.3 ps, and `runs/signoff.csv` holds its slice figures. The top of run
-48 was in its sign-off at this commit, so no top figure of the present
-RTL is given.
-
-On the RTL before `23caf6b`, the slice gave SIGNOFF PASS (runs 24 and
-45) and the top SIGNOFF OPEN (run 45), passing every check but
-electrical (two pins over the slew limit on one net) and ir (the
-command's drop model, 'tool:' row, for which the own check stands in),
-with setup and hold met at every corner and mode. `runs/signoff.csv`
-holds the top's figures of run 45.
-
-Closed (the layout items are of the RTL before `23caf6b`):
+Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
   (`doc/integration.rst`, with the drop per rail at every slice and SRAM
-  and a map of each rail), design review table with every finding tied
-  to a run, Murphi protocol models (`make model`), Python reference model
-  and its vectors.
+  and a map of each rail, of run 45), design review table with every
+  finding tied to a run, Murphi protocol models (`make model`), Python
+  reference model and its vectors.
 - RTL of both levels at full size, all 35 macros. The twelve bench runs
   pass at both levels with every throughput goal met, with 100% line and
   branch coverage and the mutant bars met. CI runs coverage and mutants at
   both levels.
 - Constraints by mode, and the flow from synthesis to GDS at both levels
   at 1.0 GHz.
-- The slice of the RTL before `23caf6b`, signed off (runs 24 and 45):
-  routed to GDS through an ECO stage at 53.7% utilization, with its views
-  bounded by derated timing at every pin, and
-  every one of its sign-off checks passing. Its own hold repair keeps
-  10 ps beyond the hold uncertainty, more than the 4 to 6 ps that flat
-  timing loses inside a block.
-- The top's routing (run 44): no overflow and no violation after detailed
-  routing's ninth pass. On run 45, drc, lvs, routing, parasitics, grid,
-  power, gatesim, equiv, rtl, crossings, structure, sdc, constrained,
-  exceptions, corners, clocks, slack, macros, levels, goals, bench,
-  coverage and mutants pass.
-- The top's timing (run 45): setup +9.2 ps at SS and hold +0.5 ps at FF,
-  in every mode. Run 43 missed setup by 29.6 ps at the pass-through
-  inputs of `u_slice3`, whose clock pin the tree stage had built early:
-  it counted each trunk wire 12 ps late, from run 37's extraction, where
-  run 43's extraction added -9 to +15 ps a wire. The tree stage now adds
-  to each region's estimate what the last full run's extraction added to
-  it (`flow/sge_top/clock_offsets.tcl`, from run 43, written by `make
-  sge_top-clock-offsets`), and aims each slice 10 ps after its lane,
-  since the pass-through inputs have the narrowest window. The ECO then
-  makes a slice's own clock buffers RVT while its inputs are short of
-  10 ps of setup (8 buffers on run 44), and where a hold miss has no data
-  cell left to slow, the clock pads above its launch register (2 pads on
-  run 45).
-- The top's clocks (run 45): the worst clock pin reads 47.4 ps at TT,
-  since the tree stage gives far `tck` groups a buffer beside their
-  leaf's buffer, and port skew 43.5 ps at SS. Run 43 had no pin over a
-  slew limit (`scan_in[7:2]` under their slices, a slew pass before
-  detailed routing); run 45 has two, on one net (below).
-- The `sts_ready` paths of run 38 (-23.5 ps) are met at +31.8 ps: the RTL
-  change above, the route stage's removal of hold cells from failing setup
-  paths, and SLVT swaps in the ECO on paths still short with every cell
-  LVT (38 cells on run 43, `runs/top_seventh_route.rst`); on run 45 they
-  have more than 100 ps to spare.
+- The slice, signed off (run 48): routed to GDS through an ECO stage at
+  53.7% utilization, every one of its sign-off checks passing. Run 47's
+  port skew miss (53.0 ps) came from two leaf buffers below the bank row
+  whose branch buffer sits in a steering channel, and whose clock net
+  global routing took round the end of the row (195 um for 41 um
+  straight). The tree stage now gives such leaves a copy of their branch
+  buffer among them (`e723061`), and port skew reads 24.3 ps.
+- The top's routing: no overflow at global routing and no violation
+  after detailed routing. On the top's sign-off, drc, lvs, routing,
+  parasitics, grid, power, gatesim, equiv, rtl, crossings, structure,
+  sdc, constrained, exceptions, corners, slack, macros, levels, goals,
+  bench, coverage and mutants pass, and every electrical item.
+- The top's timing: setup +11.2 ps at SS and hold +1.0 ps at FF, in
+  every mode. The tree stage adds to each region's estimate what run 43's
+  extraction added to it (`flow/sge_top/clock_offsets.tcl`, written by
+  `make sge_top-clock-offsets`) and aims each slice 10 ps after its lane,
+  since the pass-through inputs have the narrowest window. The ECO makes
+  a slice's own clock buffers RVT while its inputs are short of 10 ps of
+  setup, swaps thresholds on failing paths, and where a hold miss has no
+  data cell left to slow, the clock pads above its launch register.
 - The top's drop. The M5 straps between the `pt_in` pins, laid out in run
   38, took the own check (`tests/run_own_ir.sh`, each slice's power spread
   over its cells) from 2.60% and 2.71% to 1.12% on VDD and 1.43% on VSS,
-  under the top's 2.1% share. Sign-off's ir item still reads 3.3% and
-  2.7%, because it takes each slice's power in at the slice's supply
+  under the top's 2.1% share. Sign-off's ir item still reads 3.32% and
+  2.71%, because it takes each slice's power in at the slice's supply
   straps on its centre line. That is a fault of the command's model,
   listed as a 'tool:' row, and the own check stands in for it.
 - Scan: each chain is walked by clock group in 6 um bands and ends on the
@@ -176,35 +140,29 @@ Closed (the layout items are of the RTL before `23caf6b`):
   each corner, voltage files) and the drop results per rail with their
   maps (`flow/scripts/ir_report.py`). Against run 45 it took 30 minutes
   and wrote all 59 views of both levels; the integration notes' drop
-  tables and maps are run 45's.
+  tables and maps are run 45's. It has not been run on run 48.
 
-Open:
-- The present RTL has no signed-off layout. The slice of run 47 failed
-  sign-off's clocks check on port skew (53.0 ps at SS against 50). The
-  late registers hung on two leaf buffers below the bank row whose branch
-  buffer sits in a steering channel, and global routing took that clock
-  net round the end of the row (195 um where the straight distance is 41
-  um). The tree stage now gives such leaves a copy of their branch buffer
-  among them (`e723061`). On run 48's slice, sign-off's clocks and slack
-  checks run alone pass (port skew 24.3 ps, setup +4.9 ps, hold +9.3 ps);
-  its full sign-off was still running at this commit, so the slice is not
-  yet signed off. The top must then be built on the new slice, which run
-  48 had begun.
+Open (each stands in `signoff/pending` with its figure):
+- Top clock-pin slew: 175.86 ps at TT against 60 on five `tck` pins, the
+  fail bits' first stages (`u_tap/fail_meta`), which are new with the
+  RTL change. They are placed beside their sources in the four spine
+  lanes, and the tree stage gives the far registers of one leaf a single
+  buffer at their centre, which spans 260 um. The first stages must be
+  held near the test access port at placement, or the far registers
+  split into groups by distance.
+- Top port skew: 50.1 ps at TT and 56.4 ps at FF against 50, lane 3's
+  registers the latest (38.7 ps at SS). The ECO's clock trim sees it and
+  changes thresholds only. The cause of the spread at the fast corners
+  has not been read.
+- Drop: sign-off's ir item reads VDD 3.32% and VSS 2.71%, as in runs 37
+  to 45, because it takes each slice's power in at the slice's supply
+  straps on its centre line ('tool:' row). The own check stands in for
+  it.
+- The top's electrical row of run 45 (two pins over the slew limit on
+  `net12211`) is gone on the new layout, where no pin is over, and the
+  row was removed. A full top sign-off without it was still running at
+  this commit.
 
-On the RTL before `23caf6b` (each stands in `signoff/pending` with its
-figure):
-- Slew: two pins over the 320 ps limit at SS, both on `net12211`, from a
-  BUFx5 to `u_link/_2479_/B` (332.8 ps) and `u_drain/smem_data[138]`
-  (324.0 ps). The wire sets most of it: a trial of the ECO's second slew
-  pass (commit `f219da3`, not yet laid out) made the driver SLVT and left
-  323.6 ps. The ECO changes thresholds only, so the net needs a repeater
-  from the route stage's slew pass, which judges slew on global routes
-  and did not catch it.
-- Drop: sign-off's ir item reads VDD 3.34% and VSS 2.72%, the figures of
-  runs 37 to 45, because it takes each slice's power in at the slice's
-  supply straps on its centre line ('tool:' row). The own check stands in
-  for it and passes on run 45 (VDD 1.26%, VSS 1.40%, with each slice's power spread
-  over its cells).
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
   of `u_spine1` stuck at 1, and the clock-gate enable of bank 7 in
@@ -212,8 +170,8 @@ Listed weaknesses:
   changes anything at the top's ports. The argument for the first rests on
   the drain never sending bytes its own tile did not write, which the
   bench checks but nothing proves.
-- The slice's mutant run leaves seven survivors (run 47: 27 of 30 and
-  16 of 20 caught). Bank 1's read enable stuck at 1 changes `smem_data`
+- The slice's mutant run leaves seven survivors (27 of 30 and 16 of 20
+  caught). Bank 1's read enable stuck at 1 changes `smem_data`
   while `smem_valid` is 0 in test mode, which the interface leaves open.
   Two lie in the march of the BIST controller. With `out_even` stuck at 0
   the even bits are never written 1, which the bench's stuck-at-1 faults
@@ -264,11 +222,12 @@ Listed weaknesses:
   out late is not trimmed, and its port-register trim judges only port
   registers: on run 44 its one RVT pad took the worst setup from -19.4 to
   -26.2 ps on the ECO's view before the LVT swaps.
-- The hold trim of run 45 leaves +0.5 ps at FF on the one path that it
-  trimmed, from the west block into lane 0, whose registers stood 59 ps
-  apart at FF: the west block's clock comes through fifteen pads, lane 0's
-  through trunk wires, and the two are aligned at SS only. Other paths
-  between them were not read.
+- Hold at FF is thin: +1.0 ps from the west block (`u_tag/f_data[131]`)
+  into lane 1 on run 48, and +0.5 ps into lane 0 on run 45. The west
+  block's clock comes through pads and the lanes' through trunk wires,
+  and the two are aligned at SS only. On run 48 the ECO's hold trim made
+  one pad RVT (`u_tag/f_data[360]` from -0.9 to +1.2 ps on its view).
+  Other paths between them were not read.
 - A trial of the ECO on estimated wires (global routes) misread its own
   swaps, since a swapped cell's nets lost their wire load in that session.
   On extracted wires the loads stay (checked on the slice), so the ECO
