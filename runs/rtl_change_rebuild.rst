@@ -304,8 +304,42 @@ has been tried.
 Port skew passes at SS (38.7 ps) but fails at TT and FF, where lane 3's
 registers are the latest; the ECO's clock trim reported the same register
 at 56.4 ps about the mean at the fast corner and changes thresholds only.
-Run 45's top read 43.5, 32.5 and 26.0 ps at SS, TT and FF. Why the
-spread grows at the fast corner on this placement has not been read.
+Run 45's top read 43.5, 32.5 and 26.0 ps at SS, TT and FF. A probe of
+our own (OpenSTA on sign-off's final database and extraction, the func
+SDC) gives the mean clock arrival of each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - West block units
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - SS (ps)
+     - 677 to 703
+     - 697
+     - 710
+     - 725
+     - 729
+   * - FF (ps)
+     - 414 to 460
+     - 445
+     - 469
+     - 487
+     - 502
+
+The lanes come later from west to east at both corners, so run 43's
+offsets do not fit this placement. The spread doubles at FF because the
+eastern lanes are reached through trunk stages whose delay is mostly wire
+(``clkbuf_trunk_3`` to ``_5``: 84, 62 and 67 ps at SS, 64, 46 and 52 ps at
+FF), while the western branches are balanced with pads that scale with
+the cells (21 ps at SS and 13 ps at FF each, nine on ``branch0``). A tree
+aligned at SS alone therefore leaves the east late at FF. ``make
+sge_top-clock-offsets CLOCK_RUN='run 48'`` measures new offsets on this
+build; balancing at FF as well needs trunk stages of shorter wire or
+a balance aimed between the corners, and neither has been tried.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +386,6 @@ Not run or not read
   the fix; its registers are at the early end of the port registers.
   The leaf nets' guides are M1 to M3 only.
 - The clock offsets were not measured on the new placement.
-- The cause of the top's port skew at TT and FF was not read, and no fix
-  of the ``tck`` far buffer was tried.
+- No fix of the top's port skew or of the ``tck`` far buffer was tried.
 - The slice's mutant survivors other than the two in the BIST march were
   not read again after the RTL change.

@@ -68,9 +68,9 @@ in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Top port skew, at most 50 ps | 38.7 ps at SS, **50.1 ps at TT, 56.4 ps at FF** (`u_spine3/pt_out[68]`) | same |
 | Top clock-pin slew at TT, at most 60 ps | **175.86 ps**, 5 of 12,401 pins over (`u_tap/fail_meta[1]`) | same |
 | Engine power at the workload | 182.2 mW | top sign-off, run 48 |
-| Top static drop, 2.1% a rail | VDD 1.26%, VSS 1.40% with the slices' power spread over them; sign-off's **VDD 3.3%, VSS 2.7%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 45 |
-| Flat timing across both levels | setup +8.9 ps at SS, hold +0.5 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 45 |
-| SLVT share, at most 35% of cells | 0% slice, 0.0% top (1 of 65,853 cells) | `tests/vt_share.tcl`, run 45 |
+| Top static drop, 2.1% a rail | VDD 1.12%, VSS 1.20% with the slices' power spread over them; sign-off's **VDD 3.32%, VSS 2.71%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 48 |
+| Flat timing across both levels | setup +6.0 ps at SS, hold +1.0 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 48 |
+| SLVT share, at most 35% of cells | 0% slice, 0.0% top (5 of 67,057 cells) | `tests/vt_share.tcl`, run 48 |
 
 ## Status
 
@@ -151,9 +151,13 @@ Open (each stands in `signoff/pending` with its figure):
   held near the test access port at placement, or the far registers
   split into groups by distance.
 - Top port skew: 50.1 ps at TT and 56.4 ps at FF against 50, lane 3's
-  registers the latest (38.7 ps at SS). The ECO's clock trim sees it and
-  changes thresholds only. The cause of the spread at the fast corners
-  has not been read.
+  registers the latest (38.7 ps at SS). The lanes' clocks come later from
+  west to east, since run 43's clock offsets no longer fit this
+  placement, and more so at FF, since the eastern lanes are reached
+  through trunk stages whose delay is mostly wire while the western
+  branches are balanced with pads, which scale with the cells. The ECO's
+  clock trim changes thresholds only and cannot mend it
+  (`runs/rtl_change_rebuild.rst`).
 - Drop: sign-off's ir item reads VDD 3.32% and VSS 2.71%, as in runs 37
   to 45, because it takes each slice's power in at the slice's supply
   straps on its centre line ('tool:' row). The own check stands in for
