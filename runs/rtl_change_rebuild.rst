@@ -341,6 +341,13 @@ sge_top-clock-offsets CLOCK_RUN='run 48'`` measures new offsets on this
 build; balancing at FF as well needs trunk stages of shorter wire or
 a balance aimed between the corners, and neither has been tried.
 
+The project's own checks (``bash tests/run_own_signoff.sh``) then passed
+10 of 10 steps: scan shift through all eight chains (longest 2,005
+flops), memory BIST on the final netlists, flat timing (setup +6.0 ps at
+SS, hold +1.0 ps at FF), the clock report, the SLVT share (5 of 67,057
+top cells), the own drop check (VDD 1.12%, VSS 1.20%), latency, the
+four-state reset simulation and both floorplan checks.
+
 .. list-table::
    :header-rows: 1
 
@@ -387,5 +394,7 @@ Not run or not read
   The leaf nets' guides are M1 to M3 only.
 - The clock offsets were not measured on the new placement.
 - No fix of the top's port skew or of the ``tck`` far buffer was tried.
+  New clock offsets were measured on run 48 and committed; no tree has
+  been built with them.
 - The slice's mutant survivors other than the two in the BIST march were
   not read again after the RTL change.

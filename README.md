@@ -31,7 +31,8 @@ began empty at `23caf6b`: the slice from its tree stage, the top from
 synthesis. The session that started it ended during the slice's
 sign-off, and `make signoff` at commit `a9e1d8d` finished it in the same
 folder, with every stage that had ended skipped by its content stamps.
-The slice gives SIGNOFF PASS. The top gives SIGNOFF FAIL on clocks
+The slice gives SIGNOFF PASS, and `bash tests/run_own_signoff.sh` passes
+10 of 10 steps. The top gives SIGNOFF FAIL on clocks
 (clock-pin slew and port skew) and on a stale pending row of electrical,
 whose items all pass, with ir open on a 'tool:' row. The run records are
 in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
@@ -157,7 +158,11 @@ Open (each stands in `signoff/pending` with its figure):
   through trunk stages whose delay is mostly wire while the western
   branches are balanced with pads, which scale with the cells. The ECO's
   clock trim changes thresholds only and cannot mend it
-  (`runs/rtl_change_rebuild.rst`).
+  (`runs/rtl_change_rebuild.rst`). Offsets measured on run 48 are
+  committed (`d5c5294`), so the next `make signoff` builds the top again
+  from its tree stage; they align the regions at SS, and the spread at FF
+  still needs a trunk of shorter wires or a balance aimed between the
+  corners.
 - Drop: sign-off's ir item reads VDD 3.32% and VSS 2.71%, as in runs 37
   to 45, because it takes each slice's power in at the slice's supply
   straps on its centre line ('tool:' row). The own check stands in for
