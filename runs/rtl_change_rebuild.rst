@@ -284,8 +284,14 @@ sign-off::
 
 Every electrical item passes (worst slew 320.0 ps at SS against 320, at
 the input of the tck buffer below), so the row of run 45's slew miss
-was removed, and the sign-off was started again in a folder of its own
-without it. Setup is +11.2 ps at SS (``sts_ready`` into
+was removed, and the sign-off was run again in a folder of its own
+without it::
+
+    FAIL  clocks       17 of 24 items passed
+    SIGNOFF FAIL sge_top (not signed off): 27 passed; failed: clocks;
+      open: ir
+
+Both runs wrote the same top figures to ``runs/signoff.csv``. Setup is +11.2 ps at SS (``sts_ready`` into
 ``u_drain/done_complete[2]``) and hold +1.0 ps at FF (``u_tag/f_data[131]``
 into ``u_spine1/ln_data[3]``), in every mode.
 

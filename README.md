@@ -33,8 +33,9 @@ sign-off, and `make signoff` at commit `a9e1d8d` finished it in the same
 folder, with every stage that had ended skipped by its content stamps.
 The slice gives SIGNOFF PASS, and `bash tests/run_own_signoff.sh` passes
 10 of 10 steps. The top gives SIGNOFF FAIL on clocks
-(clock-pin slew and port skew) and on a stale pending row of electrical,
-whose items all pass, with ir open on a 'tool:' row. The run records are
+(clock-pin slew and port skew), with ir open on a 'tool:' row; its first
+sign-off also failed electrical on a stale pending row, whose items all
+passed, and the second, run without that row, fails on clocks alone. The run records are
 in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
@@ -148,9 +149,10 @@ Open (each stands in `signoff/pending` with its figure):
   fail bits' first stages (`u_tap/fail_meta`), which are new with the
   RTL change. They are placed beside their sources in the four spine
   lanes, and the tree stage gives the far registers of one leaf a single
-  buffer at their centre, which spans 260 um. The first stages must be
-  held near the test access port at placement, or the far registers
-  split into groups by distance.
+  buffer at their centre, which spans 260 um. Holding the first stages
+  near the test access port at placement, or splitting the far registers
+  into groups by distance, would shorten that net. Neither has been
+  tried.
 - Top port skew: 50.1 ps at TT and 56.4 ps at FF against 50, lane 3's
   registers the latest (38.7 ps at SS). The lanes' clocks come later from
   west to east, since run 43's clock offsets no longer fit this
@@ -160,8 +162,8 @@ Open (each stands in `signoff/pending` with its figure):
   clock trim changes thresholds only and cannot mend it
   (`runs/rtl_change_rebuild.rst`). Offsets measured on run 48 are
   committed (`d5c5294`), so the next `make signoff` builds the top again
-  from its tree stage; they align the regions at SS, and the spread at FF
-  still needs a trunk of shorter wires or a balance aimed between the
+  from its tree stage. They are meant to align the regions at SS, and the
+  spread at FF still needs a trunk of shorter wires or a balance aimed between the
   corners.
 - Drop: sign-off's ir item reads VDD 3.32% and VSS 2.71%, as in runs 37
   to 45, because it takes each slice's power in at the slice's supply
@@ -169,8 +171,8 @@ Open (each stands in `signoff/pending` with its figure):
   it.
 - The top's electrical row of run 45 (two pins over the slew limit on
   `net12211`) is gone on the new layout, where no pin is over, and the
-  row was removed. A full top sign-off without it was still running at
-  this commit.
+  row was removed. The top's sign-off run again without it gives
+  SIGNOFF FAIL on clocks alone, 27 checks passing and ir open.
 
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
