@@ -59,7 +59,7 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=mbist,bist_restart,bist_reset_read +mem_fault=u_dq.u_ram.u_mem +mem_fault_bit=21",
-      "+test=mbist_fault +mem_fault=u_bank.u_mem",
+      "+test=mbist_fault +mem_fault=u_bank.u_mem +mem_coupling=g_bank[5].u_bank.u_mem +mem_coupling_edge=fall +mem_coupling_aggressor=1 +mem_coupling_word=127 +mem_stuck0=g_bank[6].u_bank.u_mem",
       "+test=refcheck"
     ],
     "timescale": "1ns/1ps"

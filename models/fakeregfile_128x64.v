@@ -22,15 +22,30 @@ module fakeregfile_128x64 (
   //
   // +mem_coupling=TEXT selects instances in the same way for a coupling fault,
   // which replaces the stuck bit where both texts match. A write that takes
-  // bit +mem_fault_bit of word +mem_coupling_aggressor (default 126) from 0
-  // to 1 also sets that bit of word +mem_coupling_word (default 0).
+  // bit +mem_coupling_bit (default +mem_fault_bit) of word
+  // +mem_coupling_aggressor (default 126) from 0 to 1 also sets that bit of
+  // word +mem_coupling_word (default 0). A coupling bit of the other parity
+  // than the stuck bit lets one run test both the even and the odd data of
+  // the BIST's backgrounds. With +mem_coupling_edge=fall the aggressor's bit
+  // going from 1 to 0 sets the victim's instead.
+  //
+  // +mem_stuck0=TEXT selects instances in the same way for a bit that reads
+  // as 0: bit +mem_stuck0_bit (default 2) of word +mem_fault_word. It
+  // replaces the stuck-at-1 bit where both texts match, and a coupling fault
+  // replaces both.
   reg [8*256-1:0] fault_text;
   reg [8*256-1:0] coupling_text;
+  reg [8*256-1:0] stuck0_text;
+  reg [63:0]      stuck0_mask;
+  integer         stuck0_bit;
   reg [8*256-1:0] own_name;
   reg [63:0]      fault_mask;
   integer         fault_bit;
   integer         fault_word;
   integer         coupling_word;
+  integer         coupling_bit;
+  reg [8*8-1:0]   coupling_edge;
+  reg             aggressor_was;
   integer         aggressor_word;
   reg [6:0]       fault_address;
   reg [6:0]       victim_address;
@@ -59,6 +74,7 @@ module fakeregfile_128x64 (
 
   initial begin
     fault_mask = 64'd0;
+    stuck0_mask = 64'd0;
     fault_text = 0;
     coupling_text = 0;
     fault_address = 0;
@@ -71,6 +87,16 @@ module fakeregfile_128x64 (
     if (!$value$plusargs("mem_fault_word=%d", fault_word)) begin
       fault_word = 5;
     end
+    if (!$value$plusargs("mem_coupling_bit=%d", coupling_bit)) begin
+      coupling_bit = fault_bit;
+    end
+    if (!$value$plusargs("mem_coupling_edge=%s", coupling_edge)) begin
+      coupling_edge = "rise";
+    end
+    if (coupling_edge != "rise" && coupling_edge != "fall") begin
+      $fatal(1, "%m: mem_coupling_edge must be rise or fall");
+    end
+    aggressor_was = coupling_edge == "fall";
     if (!$value$plusargs("mem_coupling_word=%d", coupling_word)) begin
       coupling_word = 0;
     end
@@ -84,23 +110,33 @@ module fakeregfile_128x64 (
     if (!$value$plusargs("mem_coupling=%s", coupling_text)) begin
       coupling_text = 0;
     end
+    if (!$value$plusargs("mem_stuck0=%s", stuck0_text)) begin
+      stuck0_text = 0;
+    end
+    if (!$value$plusargs("mem_stuck0_bit=%d", stuck0_bit)) begin
+      stuck0_bit = 2;
+    end
 
-    if (ends_with(fault_text) || ends_with(coupling_text)) begin
-      if (fault_bit < 0 || fault_bit > 63 || fault_word < 0 || fault_word > 127) begin
-        $fatal(1, "%m: mem_fault_bit %0d or mem_fault_word %0d out of range", fault_bit, fault_word);
+    if (ends_with(fault_text) || ends_with(coupling_text) || ends_with(stuck0_text)) begin
+      if (fault_bit < 0 || fault_bit > 63 || fault_word < 0 || fault_word > 127 || stuck0_bit < 0 || stuck0_bit > 63) begin
+        $fatal(1, "%m: mem_fault_bit %0d, mem_stuck0_bit %0d or mem_fault_word %0d out of range", fault_bit, stuck0_bit,
+               fault_word);
       end
       fault_address = fault_word[6:0];
       if (ends_with(coupling_text)) begin
         if (coupling_word < 0 || coupling_word > 127 || aggressor_word < 0 || aggressor_word > 127
-            || coupling_word == aggressor_word) begin
-          $fatal(1, "%m: mem_coupling_word %0d or mem_coupling_aggressor %0d out of range or equal", coupling_word,
-                 aggressor_word);
+            || coupling_word == aggressor_word || coupling_bit < 0 || coupling_bit > 63) begin
+          $fatal(1, "%m: mem_coupling_word %0d, mem_coupling_aggressor %0d or mem_coupling_bit %0d out of range, or the words equal",
+                 coupling_word, aggressor_word, coupling_bit);
         end
         coupled = 1'b1;
         victim_address = coupling_word[6:0];
         aggressor_address = aggressor_word[6:0];
-        $display("%m: bit %0d of word %0d rises with bit %0d of word %0d", fault_bit, coupling_word, fault_bit,
-                 aggressor_word);
+        $display("%m: bit %0d of word %0d rises as bit %0d of word %0d goes to %0d", coupling_bit, coupling_word,
+                 coupling_bit, aggressor_word, !aggressor_was);
+      end else if (ends_with(stuck0_text)) begin
+        stuck0_mask[stuck0_bit] = 1'b1;
+        $display("%m: bit %0d of word %0d reads stuck at 0", stuck0_bit, fault_word);
       end else begin
         fault_mask[fault_bit] = 1'b1;
         $display("%m: bit %0d of word %0d reads stuck at 1", fault_bit, fault_word);
@@ -113,7 +149,7 @@ module fakeregfile_128x64 (
   // word, because the array is updated only after both ports have sampled.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in] | (raddr_in == fault_address ? fault_mask : 64'd0);
+      rdata_out <= raddr_in == fault_address ? (mem[raddr_in] | fault_mask) & ~stuck0_mask : mem[raddr_in];
     end
   end
 
@@ -121,9 +157,9 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      if (coupled && waddr_in == aggressor_address && mem[waddr_in][fault_bit] === 1'b0
-          && (wdata_in[fault_bit] & wmask_in[fault_bit]) === 1'b1) begin
-        mem[victim_address][fault_bit] <= 1'b1;
+      if (coupled && waddr_in == aggressor_address && wmask_in[coupling_bit] === 1'b1
+          && mem[waddr_in][coupling_bit] === aggressor_was && wdata_in[coupling_bit] === !aggressor_was) begin
+        mem[victim_address][coupling_bit] <= 1'b1;
       end
     end
   end

@@ -11,6 +11,8 @@ module sge_tb;
   string mem_coupling = "";
   int mem_coupling_word = 0;
   int mem_coupling_aggressor = 126;
+  string mem_coupling_edge = "rise";
+  string mem_stuck0 = "";
 
   // PORTS
   bit clk = 0;
@@ -2829,25 +2831,38 @@ module sge_tb;
           mbist_test(want, 1);
       end
       // A coupling fault replaces the stuck bit in the register files that
-      // both texts name. Its aggressor word lies above the victim and has the
-      // same parity, so both hold the same value on either background. An
-      // ascending element then reads the victim before it writes the
-      // aggressor, and finds the victim's bit set only where it expects a 1,
-      // so only the descending elements can catch the fault. By default the
-      // aggressor is word 126 and the victim word 0, because a descending
-      // order with any one bit of its decrement stuck at 0 skips the first
-      // and still reaches the second.
+      // both texts name. Its aggressor and victim words have the same
+      // parity, so both hold the same value on either background. A rising
+      // aggressor lies above the victim: an ascending element reads the
+      // victim before it writes the aggressor, and finds the victim's bit
+      // set only where it expects a 1, so only the descending elements can
+      // catch the fault. By default the aggressor is word 126 and the victim
+      // word 0, because a descending order with any one bit of its decrement
+      // stuck at 0 skips the first and still reaches the second. A falling
+      // aggressor (+mem_coupling_edge=fall) lies below the victim: element 4
+      // clears the victim before it reaches the aggressor, whose fall sets
+      // the victim again, and where the bit is not inverted on the
+      // checkerboard (an even bit of an even word, an odd bit of an odd
+      // word) only element 5 reads it. A bit stuck at 0 (+mem_stuck0) is
+      // found only if the march writes its bit to 1.
       "mbist_fault": begin
         bit [35:0] coupled;
+        bit [35:0] stuck0;
         bit [35:0] want;
         coupled = fault_mask(mem_coupling);
-        want = fault_mask(mem_fault) | coupled;
+        stuck0 = fault_mask(mem_stuck0);
+        want = fault_mask(mem_fault) | coupled | stuck0;
         if (want == 0)
           fail($sformatf("+mem_fault=%s names no macro", mem_fault));
-        else if (mem_coupling != "" && (coupled == 0 || coupled[35] || mem_coupling_aggressor <= mem_coupling_word
+        else if (mem_stuck0 != "" && (stuck0 == 0 || stuck0[35]))
+          fail($sformatf("+mem_stuck0=%s must name register files", mem_stuck0));
+        else if (mem_coupling != "" && (coupled == 0 || coupled[35]
+                                         || (mem_coupling_edge == "fall") != (mem_coupling_aggressor < mem_coupling_word)
+                                         || mem_coupling_aggressor == mem_coupling_word
                                          || (mem_coupling_aggressor - mem_coupling_word) % 2 != 0))
-          fail($sformatf("+mem_coupling=%s must name register files, and word %0d must be above word %0d with its parity",
-                         mem_coupling, mem_coupling_aggressor, mem_coupling_word));
+          fail($sformatf("+mem_coupling=%s must name register files, and word %0d must lie %s word %0d with its parity",
+                         mem_coupling, mem_coupling_aggressor, mem_coupling_edge == "fall" ? "below" : "above",
+                         mem_coupling_word));
         else
           mbist_test(want, 0);
       end
@@ -2888,6 +2903,8 @@ module sge_tb;
     void'($value$plusargs("mem_coupling=%s", mem_coupling));
     void'($value$plusargs("mem_coupling_word=%d", mem_coupling_word));
     void'($value$plusargs("mem_coupling_aggressor=%d", mem_coupling_aggressor));
+    void'($value$plusargs("mem_coupling_edge=%s", mem_coupling_edge));
+    void'($value$plusargs("mem_stuck0=%s", mem_stuck0));
     rng_state = splitmix64(64'(seed) * 64'h1000_0001 + 64'h5EED);
     for (int t = 0; t < 256; t++) begin
       eng_out[t] = 0;
