@@ -47,7 +47,7 @@ in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
 | Coverage, lines and branches, at least 90% | 100% and 100%, both levels | both sign-offs, run 48 |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 27 and 16 | same |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20 (run 48), slice 28 and 17 (slice sign-off at `66498c3`) | both sign-offs |
 | Gate simulation from four start states | 24 of 24 runs pass at each level | both sign-offs, run 48 |
 | Slice setup at SS, 1.0 GHz | +4.9 ps | slice sign-off, run 48, present RTL |
 | Slice hold at FF | +9.3 ps | same |
@@ -181,16 +181,24 @@ Listed weaknesses:
   changes anything at the top's ports. The argument for the first rests on
   the drain never sending bytes its own tile did not write, which the
   bench checks but nothing proves.
-- The slice's mutant run leaves seven survivors (27 of 30 and 16 of 20
-  caught). Bank 1's read enable stuck at 1 changes `smem_data`
-  while `smem_valid` is 0 in test mode, which the interface leaves open.
-  Two lie in the march of the BIST controller. With `out_even` stuck at 0
-  the even bits are never written 1, which the bench's stuck-at-1 faults
-  and its coupling fault on an odd bit do not notice; a coupling fault on
-  an even bit would, and is not written yet. With `paired` stuck at 1 in
-  the half-step register, the last element reads every other word, which
-  no fault model of the bench reaches. The other four were not read
-  again after the RTL change.
+- The slice's mutant run leaves five survivors (28 of 30 and 17 of 20
+  caught, slice sign-off at `66498c3`). None of them changes the engine's
+  ports, as read from the RTL and seen in a slice-level simulation that is
+  not part of the project (200,000 cycles for each of three seeds,
+  comparing `ro_data` with the present RTL). Bank 5's clock-gate enable
+  stuck at 1, bank 1's read enable stuck at 1 and bank 6 selected on every
+  plain read change only power. With `ln_valid` ignored for bank writes,
+  the last line's write repeats while the spine lane holds `ln_*`. With
+  bank 2 read by the plain rule in FP32 mode, the read of every column
+  `4j+2` is skipped, and the bank's output still holds that word from
+  column `4j+1`, because the drain walks FP32 columns upward. These two
+  show at the slice's own ports, with `ln_*` changing while `ln_valid` is 0
+  or FP32 columns read out of order, which the top never gives. The slice
+  relies on both, and the plan's slice port table states neither. Only a
+  check at the memory pins would catch the five, and none is written. The
+  two survivors in the BIST march (`out_even` stuck at 0, and `paired`
+  stuck at 1 in the half-step register) are caught since `66498c3`, by a
+  bit stuck at 0 and by a coupling fault set on the aggressor's fall.
 - The tests of the RTL change have gaps: `bist_restart` reads nothing
   between 1,900 and about 2,562 cycles after a new start, so an early
   done there would pass; the clearing of the fail bits at a new start is
