@@ -388,6 +388,114 @@ four-state reset simulation and both floorplan checks.
      - 0 violations
      - 0 violations, 3 h 12 min
 
+Run 49
+------
+
+Run 49 builds the top again from its tree stage in run 48's build
+folder, on run 48's placement, with two changes: the clock offsets
+measured on run 48 (``d5c5294``) and the split of far ``tck`` registers
+into groups (``a1f960d``). It is ``make sge_top-final`` at ``a1f960d``
+with the slice's sign-off beside it, and the slice's sign-off again at
+``66498c3`` for the new bench faults.
+
+On run 48 the five first stages of the fail-bit synchronizers
+(``u_tap/fail_meta``) stood along the spine lanes from x 140 to 401 um
+and shared one BUFx12 at their centre, fed by a single 212 um wire. The
+tree stage now splits a leaf's far registers into groups of at most
+40 um, each with its own BUFx12, and a group more than 80 um from the
+leaf hangs on the nearest point of a chain of repeaters at most 100 um
+apart. On the tree stage's own wire estimate (a session of our own on
+``4_cts.odb``, ``estimate_parasitics -placement``)::
+
+    run 48 tree: SS worst u_tap clock pin slew 194.3 ps at u_tap/fail_meta[1]
+    run 49 tree: SS worst u_tap clock pin slew  48.4 ps at u_tap/dr[35]
+                 FF worst u_tap clock pin slew  42.4 ps at u_tap/dr[35]
+
+With run 48's offsets the tree stage aimed the regions at 742.4 (west),
+727.0, 735.6, 747.2 and 735.5 ps (lanes 0 to 3), and the slices 749.5,
+735.9, 757.5 and 749.8 ps. The same session at FF put the lanes'
+registers at 432.2, 437.5, 462.3 and 459.6 ps on the estimate, and the
+west block's parts at 440.6 to 472.8 ps. On run 48's estimate the lanes
+at FF stood at 417.9 to 459.6 ps and the west block's at 422.5 to
+444.3 ps, so the west moved later by 14 to 29 ps at FF against lane 3.
+No trunk stage was shortened and no balance between the corners was
+tried: the offsets alone were judged to close most of the gap at FF.
+
+Global routing ended with no overflow at 22.73% of the resources, and
+its repair left setup at -2.8 ps and hold at +24.9 ps on its own
+estimate (run 48: +5.0 ps setup).
+
+Detailed routing ended with no violation after 3 h 29 min (eleven
+passes, 17 violations left from the sixth to the ninth). The ECO read
+-46.1 ps of setup and +1.6 ps of hold on the extracted wires, made
+slice 2's tap buffer RVT (its inputs from -4.0 to +3.5 ps of setup),
+swapped 124 cells to LVT and 8 to SLVT, and ended at +11.0 ps of setup
+and +1.6 ps of hold on its own view.
+
+The top's sign-off at ``b758696`` (``signoff run signoff/sge_top.toml -j 6
+--record``, after the slice's full sign-off at ``66498c3``) failed only on
+its own pending row for clocks, every item of the check passing::
+
+    pass slew/func/TT 43.137 ps (at most 60), u_tag/edge1_data[221]$_DFF_P_/CLK; 0 of 12401 pins over
+    pass port_skew/func/SS/clk 0.03555 ns (at most 0.05), u_spine2/pt_out[14]$_DFF_P_/CLK
+    pass port_skew/func/TT/clk 0.044205 ns (at most 0.05), u_spine2/pt_out[14]$_DFF_P_/CLK
+    pass port_skew/func/FF/clk 0.047492 ns (at most 0.05), u_spine2/pt_out[14]$_DFF_P_/CLK
+    fail pending/* nothing fails under the pending row sge_top:clocks: remove the row
+    SIGNOFF FAIL sge_top (not signed off): 27 passed; failed: clocks; open: ir
+
+The row was removed. The sign-off has not been run again without it, so
+the verdict that this gives (OPEN, with ir on its 'tool:' row) is
+expected, not seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Run 48
+     - Run 49
+   * - Setup at SS (ps)
+     - +11.2
+     - +11.0 (``u_spine1/ln_pos[0]`` into ``u_slice1``)
+   * - Hold at FF (ps)
+     - +1.0
+     - +1.6 (``u_tag/f_slot[1]`` into ``u_spine0/ln_slot[1]``)
+   * - Port skew SS, TT, FF (ps)
+     - 38.7, 50.1, 56.4
+     - 35.6, 44.2, 47.5
+   * - Clock-pin slew at TT (ps)
+     - 175.86 (5 pins over 60)
+     - 43.1
+   * - Worst slew at SS (ps)
+     - 320.0
+     - 317.7 (``place13680/A``)
+   * - Sign-off's drop, VDD and VSS
+     - 3.32%, 2.71%
+     - 3.32%, 2.71%
+   * - Power at the workload (mW)
+     - 182.2
+     - 182.0
+   * - Mutants caught
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Detailed routing
+     - 0 violations, 3 h 12 min
+     - 0 violations, 3 h 29 min
+
+Port skew at FF is 2.5 ps inside its limit. The trunk still reaches the
+eastern lanes through wire-dominated stages, so a new placement with
+stale offsets can take it over again.
+
+The own checks (``bash tests/run_own_signoff.sh``) were started while
+the sign-off still ran, and flat timing then read the flow's netlist and
+its one extraction (PROVISIONAL, a failure by design). Run again alone
+after the sign-off (``bash tests/run_flat_timing.sh``), it passed on
+sign-off's extraction: setup +11.3 ps at SS and hold +1.6 ps at FF in
+every mode, no slice view more than 2 ps optimistic. The other nine
+steps passed: scan shift through all eight chains (longest 2,005),
+memory BIST on the final netlists (done read 2,660 cycles after the
+start, not yet 2,540), the clock report, the SLVT share, the own drop
+check, latency, reset and both floorplan checks.
+
 Not run or not read
 -------------------
 
@@ -398,9 +506,6 @@ Not run or not read
   channel drives leaves below and inside the row) and is not covered by
   the fix; its registers are at the early end of the port registers.
   The leaf nets' guides are M1 to M3 only.
-- The clock offsets were not measured on the new placement.
-- No fix of the top's port skew or of the ``tck`` far buffer was tried.
-  New clock offsets were measured on run 48 and committed; no tree has
-  been built with them.
+- No balance of the trunk between the corners was tried.
 - The slice's mutant survivors other than the two in the BIST march were
   not read again after the RTL change.

@@ -522,3 +522,13 @@ run 35's with the ``func`` and ``mbist`` SDCs. Run 34's, 36's, 37's, 38's,
      - 0 (sign-off)
      -
      - rtl_change_rebuild
+   * - 49
+     - sge_top
+     - the top from its tree stage on run 48's placement, with run 48's clock offsets and the far ``tck`` registers split into groups; detailed routing with no violation (3 h 29 min), ECO, GDS; sign-off at ``b758696`` fails only on the stale ``sge_top:clocks`` row (clock-pin slew 43.1 ps at TT, port skew 35.6, 44.2 and 47.5 ps at SS, TT and FF), which was removed; ir open ('tool:' row, VDD 3.32%, VSS 2.71%)
+     - +11.0
+     - 0
+     - +1.6
+     - 0
+     - 0 (sign-off)
+     -
+     - rtl_change_rebuild

@@ -27,16 +27,16 @@ sge_top,bench_stream_bf16t_pct,100
 sge_top,bench_stream_fp32t_pct,100
 sge_top,bench_stream_fp8t_pct,50
 sge_top,bench_stream_plain_pct,99.69
-sge_top,cell_area_um2,10113.7
+sge_top,cell_area_um2,10097.8
 sge_top,core_area_um2,68322.5
 sge_top,die_area_um2,68721.7
 sge_top,excepted_endpoints,3066
 sge_top,exceptions,17
-sge_top,hold_slack_ns,0.000974
+sge_top,hold_slack_ns,0.001595
 sge_top,max_delays_ns,11
 sge_top,period_ns,1
-sge_top,power_mw,182.18
-sge_top,setup_slack_ns,0.01118
+sge_top,power_mw,182.04
+sge_top,setup_slack_ns,0.011026
 sge_top,synth_cells,43629
 sge_top,timed_endpoints,84903
-sge_top,wire_length_um,875357
+sge_top,wire_length_um,874293

@@ -16,27 +16,25 @@ RTL.
 
 ![The routed top: west block, four slices, spine band below them](doc/images/sge_top.png)
 
-The routed top (656.0 x 104.8 um) of run 48, on the present RTL: the
+The routed top (656.0 x 104.8 um) of run 49, on the present RTL: the
 west block with the descriptor queue and the tag tables, the four slices
-along the north edge, and the spine band below them. Its sign-off fails
-on clock slew and port skew, and the command's drop model stays open.
+along the north edge, and the spine band below them. Every item of its
+sign-off passes but the drop, whose model in the command stays open.
 
 ## Targets and results
 
 The RTL changed at commit `23caf6b`, for three defects that bench tests
 show at the ports (`runs/rtl_change_rebuild.rst`). The figures below are
-of that RTL, from run 48 unless a row says otherwise. Run 48 is `make
-signoff` at commit `e723061` in the build folder of runs 46 and 47, which
-began empty at `23caf6b`: the slice from its tree stage, the top from
-synthesis. The session that started it ended during the slice's
-sign-off, and `make signoff` at commit `a9e1d8d` finished it in the same
-folder, with every stage that had ended skipped by its content stamps.
-The slice gives SIGNOFF PASS, and `bash tests/run_own_signoff.sh` passes
-10 of 10 steps. The top gives SIGNOFF FAIL on clocks
-(clock-pin slew and port skew), with ir open on a 'tool:' row; its first
-sign-off also failed electrical on a stale pending row, whose items all
-passed, and the second, run without that row, fails on clocks alone. The run records are
-in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
+of that RTL. The slice's come from its full sign-off at commit `66498c3`
+on run 48's layout (SIGNOFF PASS). The top's come from run 49, which
+built the top again from its tree stage on run 48's placement, with
+clock offsets measured on run 48 and the far `tck` registers split into
+groups (`make sge_top-final` at `a1f960d`), and from its sign-off at
+`b758696`. That sign-off failed only on its own pending row for clocks,
+whose items all passed, and the row was removed; it has not been run
+again, so the verdict without the row (OPEN, with ir on its 'tool:'
+row) is expected but not seen. The run records are in `runs/`, the
+recorded sign-off figures in `runs/signoff.csv`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -46,10 +44,10 @@ in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Transposed FP8 stream, at least 49.75 | 50.0 | bench `+test=stream_fp8t` |
 | Remote writes of staged tiles, at least 99.5 | 100.0 | bench `+test=rwrite` |
 | Completion to bank write, at most 6 cycles | 6 | `tests/run_latency.sh` |
-| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | both sign-offs, run 48 |
-| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20 (run 48), slice 28 and 17 (slice sign-off at `66498c3`) | both sign-offs |
-| Gate simulation from four start states | 24 of 24 runs pass at each level | both sign-offs, run 48 |
-| Slice setup at SS, 1.0 GHz | +4.9 ps | slice sign-off, run 48, present RTL |
+| Coverage, lines and branches, at least 90% | 100% and 100%, both levels | both sign-offs |
+| Mutants caught, 26 of 30 and 14 of 20 | top 28 and 20, slice 28 and 17 | both sign-offs |
+| Gate simulation from four start states | 24 of 24 runs pass at each level | both sign-offs |
+| Slice setup at SS, 1.0 GHz | +4.9 ps | slice sign-off at `66498c3`, run 48's layout |
 | Slice hold at FF | +9.3 ps | same |
 | Slice port skew at SS, at most 50 ps | 24.3 ps | same |
 | Slice clock-pin slew at TT, at most 60 ps | 36.4 ps | same |
@@ -58,25 +56,29 @@ in `runs/`, the recorded sign-off figures in `runs/signoff.csv`.
 | Slice DRC, LVS, routing, slew | clean (worst slew 290.8 ps against 320) | same |
 | Slice aspect about 2:1, utilization 53% | 2.10:1, 53.7% | same |
 | Outline goals, at most 7,200 and 76,300 um2 | 7,117 and 68,722 um2 | sign-off goals |
-| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,005 flops, final netlists) | `tests/run_scan_shift.sh`, run 48 |
-| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 48 |
+| Scan shift through every chain | slice 2 of 2, top 8 of 8 (longest 2,005 flops, final netlists) | `tests/run_scan_shift.sh`, run 49 |
+| Memory BIST through the test access port, final netlists | 35 of 35 macros pass clean; an injected fault fails its macro alone | `tests/run_bist_final.sh`, run 49 |
 | Channels between slices, at most 12 um | 5.8 um | top floorplan |
-| Top global routing | no overflow (22.8% of resources) | run 48 |
-| Top detailed routing | no violation (3 h 12 min) | run 48 |
-| Top DRC, LVS, routing check | clean | top sign-off, run 48 |
-| Top setup at SS, 1.0 GHz | +11.2 ps (`sts_ready` into `u_drain/done_complete[2]`), func and mbist | same |
-| Top hold at FF | +1.0 ps (`u_tag/f_data[131]` into `u_spine1/ln_data[3]`) | same |
-| Top slew and capacitance at SS, at most 320 ps | none over (worst 320.0 ps, the input of one `tck` buffer); no capacitance over | same |
-| Top port skew, at most 50 ps | 38.7 ps at SS, **50.1 ps at TT, 56.4 ps at FF** (`u_spine3/pt_out[68]`) | same |
-| Top clock-pin slew at TT, at most 60 ps | **175.86 ps**, 5 of 12,401 pins over (`u_tap/fail_meta[1]`) | same |
-| Engine power at the workload | 182.2 mW | top sign-off, run 48 |
-| Top static drop, 2.1% a rail | VDD 1.12%, VSS 1.20% with the slices' power spread over them; sign-off's **VDD 3.32%, VSS 2.71%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 48 |
-| Flat timing across both levels | setup +6.0 ps at SS, hold +1.0 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 48 |
-| SLVT share, at most 35% of cells | 0% slice, 0.0% top (5 of 67,057 cells) | `tests/vt_share.tcl`, run 48 |
+| Top global routing | no overflow (22.7% of resources) | run 49 |
+| Top detailed routing | no violation (3 h 29 min) | run 49 |
+| Top DRC, LVS, routing check | clean | top sign-off, run 49 |
+| Top setup at SS, 1.0 GHz | +11.0 ps (`u_spine1/ln_pos[0]` into `u_slice1`), func and mbist | same |
+| Top hold at FF | +1.6 ps (`u_tag/f_slot[1]` into `u_spine0/ln_slot[1]`) | same |
+| Top slew and capacitance at SS, at most 320 ps | none over (worst 317.7 ps at `place13680/A`); no capacitance over | same |
+| Top port skew, at most 50 ps | 35.6 ps at SS, 44.2 ps at TT, 47.5 ps at FF (`u_spine2/pt_out[14]`) | same |
+| Top clock-pin slew at TT, at most 60 ps | 43.1 ps (`u_tag/edge1_data[221]`) | same |
+| Engine power at the workload | 182.0 mW | top sign-off, run 49 |
+| Top static drop, 2.1% a rail | VDD 1.12%, VSS 1.20% with the slices' power spread over them; sign-off's **VDD 3.32%, VSS 2.71%** with its loads at the slices' strap centres ('tool:' row) | `tests/run_own_ir.sh` and top sign-off, run 49 |
+| Flat timing across both levels | setup +11.3 ps at SS, hold +1.6 ps at FF, every mode; no slice view more than 2 ps optimistic | `tests/run_flat_timing.sh`, run 49 |
+| SLVT share, at most 35% of cells | 0% slice, 0.0% top | `tests/vt_share.tcl`, run 49 |
 
 ## Status
 
-The slice is signed off on the present RTL (run 48) and the top is not.
+The slice is signed off on the present RTL (SIGNOFF PASS at `66498c3`,
+run 48's layout). Every item of the top's sign-off passes on run 49 but
+the drop, which stays open on its 'tool:' row. Its only failure was its
+own pending row for clocks, now removed, and the sign-off has not been
+run again since.
 The RTL is frozen at commit `19bd59d`, and a later change to it needs a
 reason from a report, a review or a failing test. There are four since.
 Two are laid out since run 34 (the output FIFO's read select in nine
@@ -89,8 +91,8 @@ configuration write other than `CTRL` while pause was 1 hung the command
 port, a second rise of BIST start in one select period ran no march, and
 `MBIST_STAT` could read a failed memory test as a pass for up to two
 `tck` edges after a core reset. Each has a bench test that fails on the
-RTL before it (`runs/rtl_change_rebuild.rst`). The figures in this
-section are of run 48 unless they name another run.
+RTL before it (`runs/rtl_change_rebuild.rst`). The top's figures in
+this section are of run 49 unless they name another run.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
@@ -116,8 +118,15 @@ Closed:
   parasitics, grid, power, gatesim, equiv, rtl, crossings, structure,
   sdc, constrained, exceptions, corners, slack, macros, levels, goals,
   bench, coverage and mutants pass, and every electrical item.
-- The top's timing: setup +11.2 ps at SS and hold +1.0 ps at FF, in
-  every mode. The tree stage adds to each region's estimate what run 43's
+- The top's clocks (run 49): clock-pin slew 43.1 ps at TT, and port skew
+  35.6, 44.2 and 47.5 ps at SS, TT and FF against 50. The tree stage
+  splits the far registers of a `tck` leaf into groups of at most 40 um,
+  each with its own buffer, fed through repeaters at most 100 um apart
+  (`a1f960d`). On run 48 the fail bits' first stages shared one buffer
+  across 260 um, at 175.86 ps. Port skew fell with the offsets measured
+  on run 48 (56.4 ps at FF before).
+- The top's timing: setup +11.0 ps at SS and hold +1.6 ps at FF, in
+  every mode. The tree stage adds to each region's estimate what run 48's
   extraction added to it (`flow/sge_top/clock_offsets.tcl`, written by
   `make sge_top-clock-offsets`) and aims each slice 10 ps after its lane,
   since the pass-through inputs have the narrowest window. The ECO makes
@@ -142,37 +151,16 @@ Closed:
   each corner, voltage files) and the drop results per rail with their
   maps (`flow/scripts/ir_report.py`). Against run 45 it took 30 minutes
   and wrote all 59 views of both levels; the integration notes' drop
-  tables and maps are run 45's. It has not been run on run 48.
+  tables and maps are run 45's. It has not been run on runs 48 or 49.
 
 Open (each stands in `signoff/pending` with its figure):
-- Top clock-pin slew: 175.86 ps at TT against 60 on five `tck` pins, the
-  fail bits' first stages (`u_tap/fail_meta`), which are new with the
-  RTL change. They are placed beside their sources in the four spine
-  lanes, and the tree stage gives the far registers of one leaf a single
-  buffer at their centre, which spans 260 um. Holding the first stages
-  near the test access port at placement, or splitting the far registers
-  into groups by distance, would shorten that net. Neither has been
-  tried.
-- Top port skew: 50.1 ps at TT and 56.4 ps at FF against 50, lane 3's
-  registers the latest (38.7 ps at SS). The lanes' clocks come later from
-  west to east, since run 43's clock offsets no longer fit this
-  placement, and more so at FF, since the eastern lanes are reached
-  through trunk stages whose delay is mostly wire while the western
-  branches are balanced with pads, which scale with the cells. The ECO's
-  clock trim changes thresholds only and cannot mend it
-  (`runs/rtl_change_rebuild.rst`). Offsets measured on run 48 are
-  committed (`d5c5294`), so the next `make signoff` builds the top again
-  from its tree stage. They are meant to align the regions at SS, and the
-  spread at FF still needs a trunk of shorter wires or a balance aimed between the
-  corners.
 - Drop: sign-off's ir item reads VDD 3.32% and VSS 2.71%, as in runs 37
   to 45, because it takes each slice's power in at the slice's supply
   straps on its centre line ('tool:' row). The own check stands in for
   it.
-- The top's electrical row of run 45 (two pins over the slew limit on
-  `net12211`) is gone on the new layout, where no pin is over, and the
-  row was removed. The top's sign-off run again without it gives
-  SIGNOFF FAIL on clocks alone, 27 checks passing and ir open.
+- The top's sign-off at `b758696` failed only on the row for clocks,
+  whose items all passed. The row was removed, and the verdict without
+  it (OPEN, on ir alone) is expected but has not been seen.
 
 Listed weaknesses:
 - Two of the top's mutants survive, both above the bars: the BIST start
@@ -230,7 +218,7 @@ Listed weaknesses:
   and invalidates its delays before its report.
 
 - The tree stage's clock offsets are measured on one run's extraction
-  (run 43's) and hold only while the placement and the trunk's wires and
+  (run 48's) and hold only while the placement and the trunk's wires and
   neighbours stay as they are; after a change before the tree stage,
   `make sge_top-clock-offsets` must be run on the new build, and the tree
   built again. Run 44 showed that they carried over: `u_slice3`'s inputs
@@ -241,8 +229,13 @@ Listed weaknesses:
   out late is not trimmed, and its port-register trim judges only port
   registers: on run 44 its one RVT pad took the worst setup from -19.4 to
   -26.2 ps on the ECO's view before the LVT swaps.
-- Hold at FF is thin: +1.0 ps from the west block (`u_tag/f_data[131]`)
-  into lane 1 on run 48, and +0.5 ps into lane 0 on run 45. The west
+- Port skew at FF (47.5 ps on run 49) is 2.5 ps inside its limit. The
+  eastern lanes are still reached through trunk stages whose delay is
+  mostly wire, while the west is balanced with pads, and the tree stage
+  aligns the regions at SS only. Shorter trunk stages or a balance aimed
+  between the corners have not been tried.
+- Hold at FF is thin: +1.6 ps from the west block (`u_tag/f_slot[1]`)
+  into lane 0 on run 49, +1.0 ps into lane 1 on run 48. The west
   block's clock comes through pads and the lanes' through trunk wires,
   and the two are aligned at SS only. On run 48 the ECO's hold trim made
   one pad RVT (`u_tag/f_data[360]` from -0.9 to +1.2 ps on its view).
